@@ -1,0 +1,197 @@
+Windermere-RVP interface
+========================
+
+This page gives what is seen at the ports and in the registers of
+Windermere-RVP, and the outcome wherever two requests can meet on one address
+or resource. The function behind it is in *Windermere-RVP specification*.
+
+Ports
+-----
+
+==================== ===== ====== ====== ==============================================
+port                 dir   width  clock  meaning
+==================== ===== ====== ====== ==============================================
+clk                  in    1             core clock, 709 ps
+hclk                 in    1             fabric clock, 2.5 ns, asynchronous to clk
+rst_n                in    1             core reset, active low, asynchronous assertion
+hresetn              in    1      hclk   fabric reset, active low, deasserts on hclk
+spec_in_tdata        in    64     clk    spectral input beat (two samples)
+spec_in_tvalid       in    1      clk
+spec_in_tready       out   1      clk
+spec_in_tlast        in    1      clk    last beat of a chirp
+spec_in_tuser        in    1      clk    first beat of a frame
+spec_out_tdata       out   64     clk    spectral output beat
+spec_out_tvalid      out   1      clk
+spec_out_tready      in    1      clk
+spec_out_tlast       out   1      clk
+spec_out_tuser       out   1      clk
+ks_in_tdata          in    64     clk    keystone input beat
+ks_in_tvalid         in    1      clk
+ks_in_tready         out   1      clk
+ks_in_tlast          in    1      clk
+ks_in_tuser          in    1      clk
+ks_out_tdata         out   64     clk    keystone output beat
+ks_out_tvalid        out   1      clk
+ks_out_tready        in    1      clk
+ks_out_tlast         out   1      clk
+ks_out_tuser         out   1      clk
+ahb_hsel             in    1      hclk   AHB-Lite slave select
+ahb_haddr            in    12     hclk   byte address
+ahb_htrans           in    2      hclk
+ahb_hwrite           in    1      hclk
+ahb_hsize            in    3      hclk
+ahb_hwdata           in    32     hclk
+ahb_hready           in    1      hclk
+ahb_hreadyout        out   1      hclk   from a register
+ahb_hrdata           out   32     hclk   from a register
+ahb_hresp            out   1      hclk   from a register
+irq                  out   1      hclk   level, from a register
+scan_en              in    1             scan shift enable
+test_mode            in    1             test mode (reset bypass, clock gates by scan_en)
+scan_in              in    8             scan chain inputs, chain 7 on hclk, 0 to 6 on clk
+scan_out             out   8             scan chain outputs
+==================== ===== ====== ====== ==============================================
+
+Every stream port is registered at the boundary. The FFT engine abuts the west
+edge and uses 280 ps of the 709 ps cycle on each side, and the AHB-Lite fabric
+uses 1.25 ns of 2.5 ns. The block is timed with a BUFx2 (RVT) driving every
+input and a load of 4 fF on each stream output and 5 fF on each AHB-Lite output
+and ``irq``. In shift mode scan inputs and outputs have 2 ns of the 10 ns cycle
+outside the block.
+
+Streams
+-------
+
+The four streams are AXI4-Stream. A beat moves on a rising clk edge where
+``_tvalid`` and ``_tready`` are both high. The block never withdraws an output
+``_tvalid`` and never changes ``_tdata``, ``_tlast`` or ``_tuser`` of an offered
+beat before it moves, except in a core reset. Input ``_tready`` may rise and
+fall at any time. While the core is in reset, every ``_tready`` and
+``_tvalid`` of the block is low.
+
+Back-pressure of any length is allowed on every stream. A low
+``spec_out_tready`` fills the spectral pipeline and then drops
+``spec_in_tready``; a low ``ks_out_tready`` stops the keystone reader, which
+stops the writer once it is ten chirps ahead, which drops ``ks_in_tready``. No
+beat is lost or repeated, and the outputs are the same as without
+back-pressure.
+
+Each output beat carries lane 0 in bits 31:0 and lane 1 in bits 63:32, each
+with I in the low half. Output framing follows the committed N and M.
+
+AHB-Lite
+--------
+
+The slave supports single 32-bit transfers (``ahb_hsize`` = 2, word aligned).
+Any other size, or an address outside the map, gets a two-cycle ERROR response
+and changes nothing. IDLE and BUSY transfers get an OKAY response with no wait.
+``ahb_hreadyout``, ``ahb_hrdata`` and ``ahb_hresp`` come straight from
+registers, which are loaded at the edge that ends the address phase. A register
+access therefore completes with no wait state. An access that crosses to the
+core (a coefficient access) and a write held back by a pending commit insert
+wait states, and software must allow any number of them.
+
+Register map
+------------
+
+All registers are 32 bits. Fields not listed read as 0 and ignore writes.
+Registers marked *shadow* form the set. A shadow write changes only the shadow
+copy, and a commit carries the whole set to the core.
+
+====== =============== ====== ============ ===================================================
+offset name            access reset        fields
+====== =============== ====== ============ ===================================================
+0x000  CTRL            RW     0x0000_0000  shadow. [0] SP_ENABLE, [1] KS_ENABLE
+0x004  COMMIT          RW     0x0000_0000  write [0] = 1 starts a commit. Reads [0] COMMIT_PENDING
+0x008  STATUS          RO     0x0000_0010  [0] COMMIT_PENDING, [1] COEF_PENDING, [2] SP_BUSY,
+                                           [3] KS_BUSY, [4] CORE_IN_RESET
+0x00C  EVENTS          RW1C   0x0000_0000  [0] SP_FRAME_DONE, [1] KS_FRAME_DONE,
+                                           [2] SP_FRAMING_ERROR, [3] KS_FRAMING_ERROR,
+                                           [4] KS_RANGE_ERROR, [5] COEF_ACCESS_ERROR,
+                                           [6] CORE_RESET
+0x010  IRQ_ENABLE      RW     0x0000_0000  [6:0] one enable for each EVENTS bit
+0x020  CHIRP_LENGTH    RW     0x0000_00FF  shadow. [7:0] N/2 - 1 (N = 2 to 512)
+0x024  FRAME_LENGTH    RW     0x0000_007F  shadow. [6:0] M - 1 (M = 1 to 128)
+0x030  SP_P0           RW     0x0000_0000  shadow. phase at bin 0 (turns, 2^-32)
+0x034  SP_S0           RW     0x0000_0000  shadow. linear term (turns per bin)
+0x038  SP_S1           RW     0x0000_0000  shadow. linear term's step per chirp
+0x03C  SP_Q            RW     0x0000_0000  shadow. quadratic term (turns per bin^2)
+0x040  KS_C0           RW     0x0100_0000  shadow. unsigned 8.24 scale (1.0)
+0x044  KS_C1           RW     0x0000_0000  shadow. signed, 32 fraction bits
+0x048  KS_C2           RW     0x0000_0000  shadow. signed, 32 fraction bits
+0x800  COEF[p][r]      RW     undefined    p = haddr[10:4], r = haddr[3:2].
+ to                                        [11:0] tap 2r, [27:16] tap 2r+1 of phase p
+0xFFC
+====== =============== ====== ============ ===================================================
+
+STATUS.SP_BUSY and KS_BUSY are set while the pass is inside a frame or has
+beats in flight. STATUS.CORE_IN_RESET is set while the core is in reset, as
+the fabric side sees it (it is set after ``hresetn`` until the core's state is
+known). Each EVENTS bit is set by its event and cleared by writing 1 to it.
+``irq`` is high while any EVENTS bit and its IRQ_ENABLE bit are both set.
+
+SP_FRAME_DONE and KS_FRAME_DONE are set when the last beat of a frame (the
+``_tlast`` beat of chirp M-1) moves at ``spec_out`` or ``ks_out``.
+
+Commit
+~~~~~~
+
+A write of 1 to COMMIT[0] copies the shadow set into a holding register and
+sends it to the core through a request and acknowledge handshake. The write
+completes at once and COMMIT_PENDING is set until the core acknowledges. The
+core then holds the set as its committed set, and each pass takes it at the
+start of its next frame (or at once if the commit clears its enable).
+
+Coefficient window
+~~~~~~~~~~~~~~~~~~
+
+A write to COEF[p][r] with r = 0, 1 or 2 goes to a staging register of three
+words and completes at once. A write with r = 3 sends the three staged words
+and its own word to the core, which writes all eight taps of phase p into the
+four macros. The write completes (``ahb_hreadyout`` high) when the core
+acknowledges. The staged words are used whatever phase they were written for,
+so software writes the four words of a phase in order.
+
+A read of COEF[p][r] asks the core for taps 2r and 2r+1 of phase p from lane
+0's macros and completes when the data returns. Each tap is returned
+sign-extended to 16 bits (bits 15:12 and 31:28 copy the sign).
+
+Coefficient access is allowed only while the keystone pass is idle:
+KS_ENABLE clear in the core's active set and no keystone beat in flight. The
+core checks this when the request arrives. If the pass is not idle, the access
+ends with an ERROR response, sets COEF_ACCESS_ERROR, and changes no macro.
+
+Requests that meet
+------------------
+
+=================================================== ===========================================================
+case                                                outcome
+=================================================== ===========================================================
+coefficient access while the keystone pass reads    refused by the core: ERROR response, COEF_ACCESS_ERROR set,
+                                                    no macro written. Reads and a coefficient write therefore
+                                                    never meet on a macro.
+coefficient access while the core is in reset       ERROR response at once, nothing sent
+commit write while the core is in reset             ERROR response, COMMIT_PENDING stays clear
+shadow write (any shadow register or COMMIT) while  wait states until the commit is acknowledged, then the
+a commit is pending                                 write takes effect; the set in flight is unchanged
+core reset during a pending commit                  the commit is dropped, COMMIT_PENDING clears, CORE_RESET
+                                                    is set
+core reset during a coefficient access              the access ends with an ERROR response
+write of 1 to an EVENTS bit in the same hclk cycle  the event wins: the bit stays set
+as a new event for that bit
+read of EVENTS in the cycle an event arrives        the read returns the value before the event
+commit in the same cycle as a frame's first beat    the core decides in one clk cycle: the frame uses the new
+                                                    set only if the acknowledge came before that beat's edge
+two commits before a frame starts                   the frame uses the later set
+fabric reset during a commit                        the core may or may not take the set, which is then whole;
+                                                    the register file returns to its reset values
+long back-pressure on any stream                    see Streams: no beat is lost
+transfer in the first hclk cycle after hresetn      accepted; wait states until the fabric side is out of
+rises                                               reset, then completed normally
+transfer in the first cycle after the core leaves   a COMMIT or COEF access in that cycle sees CORE_IN_RESET
+reset                                               still set for up to 5 hclk cycles and gets ERROR; after
+                                                    that it completes normally
+=================================================== ===========================================================
+
+Reset values and reset rules are in *Windermere-RVP specification*, section
+Resets. Each reset must stay asserted for at least 20 ns.

@@ -1,0 +1,322 @@
+Windermere-RVP specification
+============================
+
+Windermere-RVP is the residual-video-phase and keystone correction engine of an
+imaging-radar processor. The FFT engine on its west side sends every dechirped
+chirp through it twice. The spectral pass rotates each range-frequency sample by
+a phasor whose phase is quadratic in bin. The keystone pass keeps the deskewed
+fast-time samples of 16 chirps and resamples every bin along slow time with an
+8-tap, 128-phase interpolator. Both passes take two samples a cycle at 1.41 GHz,
+so a chirp of 512 samples takes 256 cycles in each pass.
+
+The block is flat, on ASAP7, with 16 window banks (256x64) and 4 coefficient
+macros (128x64). Its ports, registers and the outcome of every request that can
+meet another are given in the interface description (see *Windermere-RVP
+interface*). This document gives the function, bit for bit, together with the
+resets, the timing figures and the floorplan. The reference model
+(``model/windermere_model.sv``) follows this text, and the testbench checks the
+RTL against the model.
+
+Terms
+-----
+
+A *beat* is one transfer on a stream. It carries two samples, the lower bin in
+bits 31:0 and the higher in bits 63:32. Each sample is complex, with I in the
+low half and Q in the high half, both signed Q1.15. A *chirp* holds N samples,
+so N/2 beats, and a *frame* holds M chirps. ``_tlast`` marks the last beat of a
+chirp and ``_tuser`` the first beat of a frame.
+
+*Lane* L (0 or 1) handles the sample in bits 32L+31 to 32L of a beat. With
+``LANES`` = 2 both lanes exist. Bin n of chirp m is carried in beat n/2 of that
+chirp, in lane n mod 2.
+
+A *set* is one complete configuration (the shadow registers of the interface
+description): the enables, N, M, the spectral phase coefficients and the
+keystone position coefficients.
+
+Rounding and saturation
+-----------------------
+
+Every result is formed at full width, then rounded half up and saturated once.
+For a full-width sum S with F fraction bits beyond Q1.15::
+
+    round(S) = (S + 2^(F-1)) >>> F        (arithmetic shift, floor)
+    sat(v)   = min(max(v, -32768), 32767)
+
+Spectral pass
+-------------
+
+Phase
+~~~~~
+
+The phase is an unsigned 32-bit number in turns (one LSB is 2^-32 turn). For
+bin n of chirp m of a frame (m counts from 0 in each frame)::
+
+    phase(n, m) = p0 + (s0 + m*s1)*n + q*n^2      mod 2^32
+
+with p0, s0, s1 and q the 32-bit registers of the set, taken modulo 2^32 (s0,
+s1 and q may be read as signed, the result is the same). The generator steps
+two bins a cycle by second-order forward differences. At the start of chirp m::
+
+    P  = p0
+    D1 = s0 + q + m*s1          (advanced by s1 at every chirp start)
+    D2 = 2*q
+
+and for every beat::
+
+    lane 0 phase = P
+    lane 1 phase = P + D1
+    P  <= P + 2*D1 + D2
+    D1 <= D1 + 2*D2
+
+All sums are modulo 2^32. The recurrence is exact, so the phase carries no
+accumulated error at any bin.
+
+Phasor
+~~~~~~
+
+A CORDIC in rotation mode turns the phase into cosine and sine. The top two
+bits of the phase select the quadrant, and bits 29:8 give the angle inside it
+in units of 2^-24 turn. x and y are 20-bit signed numbers with 18 fraction
+bits, z is a 24-bit signed number in units of 2^-24 turn::
+
+    x0 = 159188                  (round(0.6072529351 * 2^18), the CORDIC gain)
+    y0 = 0
+    z0 = phase[29:8]
+
+    for i = 0 .. 15:
+        if z >= 0:  x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+        else:       x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+
+with ``A[i] = round(atan(2^-i) / (2 pi) * 2^24)``:
+
+==== ======= ==== ====== ==== ====== ==== =====
+ i    A[i]    i    A[i]   i    A[i]   i    A[i]
+==== ======= ==== ====== ==== ====== ==== =====
+ 0   2097152  4   166669  8    10430  12   652
+ 1   1238021  5   83416   9    5215   13   326
+ 2   654136   6   41718   10   2608   14   163
+ 3   332050   7   20860   11   1304   15   81
+==== ======= ==== ====== ==== ====== ==== =====
+
+The quadrant then maps (x, y) to (c, s): quadrant 0 gives (x, y), 1 gives
+(-y, x), 2 gives (-x, -y) and 3 gives (y, -x), each at 21 bits. The phasor is
+``cos = sat(round(c))`` and ``sin = sat(round(s))`` with F = 2, so 16-bit Q1.15.
+A phase of 0 gives cos = 32767 (saturated) and sin = 0.
+
+Correction
+~~~~~~~~~~
+
+Each lane multiplies its sample by the phasor of its bin::
+
+    out_I = sat(round(I*cos - Q*sin))     F = 15
+    out_Q = sat(round(I*sin + Q*cos))     F = 15
+
+The products are 32-bit and each sum is kept at 33 bits before rounding.
+
+Framing
+~~~~~~~
+
+While the pass is enabled it expects ``spec_in_tuser`` on beat 0 of chirp 0
+and ``spec_in_tlast`` on beat N/2-1 of every chirp, and neither elsewhere. A
+beat that differs sets the sticky SP_FRAMING_ERROR event. The data keeps the
+configured framing: the pass goes on counting beats by N and M, and the output
+``spec_out_tlast`` and ``spec_out_tuser`` follow the configured framing, not the
+input flags.
+
+After the pass is enabled, after an abort and after a core reset, the pass
+*hunts*: it accepts and discards input beats until one carries ``_tuser``. That
+beat becomes beat 0 of chirp 0 of a new frame. Discarded beats produce no
+output and no framing error. Between frames, with the pass running, the beat
+after the last beat of chirp M-1 starts the next frame, whatever its ``_tuser``.
+
+Sets and frames
+~~~~~~~~~~~~~~~
+
+A spectral frame uses, from its first beat to its last, the set that was
+committed last before its first beat was accepted. In the core the committed
+set is the one whose commit has been acknowledged. The generator runs ahead of
+the samples and parks up to 16 phasors a lane. If a commit arrives after the
+generator has started on the next frame but before that frame's first beat is
+accepted, the pass discards the parked phasors and generates them again with
+``spec_in_tready`` low meanwhile. That costs the CORDIC depth once and never
+changes which set a frame uses.
+
+When a spectral frame starts with KS_ENABLE set in its set, the pass pushes the
+set into a two-entry queue toward the keystone pass. If the queue is full, the
+spectral pass does not accept the first beat of the frame until an entry is
+free. Keystone frame F thus uses the set of spectral frame F, so a radar frame
+is never processed with two sets.
+
+Keystone pass
+-------------
+
+Window
+~~~~~~
+
+Input chirps are counted from the core reset across frames as j. Chirp j is
+written to window bank j mod 16, beat i to word i (the word holds both samples
+of the beat). A frame's chirps are j = b to b+M-1, with b its base.
+
+Position
+~~~~~~~~
+
+For output chirp m (0 to M-1) and bin n the input position is::
+
+    mu(n, m) = m * (c0 + c1*n + c2*n^2)
+
+c0 is unsigned 8.24 (KS_C0, 1.0 is 0x0100_0000). c1 and c2 are signed with 32
+fraction bits (KS_C1 and KS_C2). The generator keeps a 40-bit accumulator with
+32 fraction bits, so the sum is exact modulo 2^40::
+
+    at the frame start:   A = 0, E1 = 0, E2 = 0
+    at each chirp start:  acc = A, d1 = E1, d2 = E2
+    for every beat:       lane 0 position = acc
+                          lane 1 position = acc + d1
+                          acc <= acc + 2*d1 + d2
+                          d1  <= d1 + 2*d2
+    after each chirp:     A  <= A + (c0 << 8)
+                          E1 <= E1 + sext(c1) + sext(c2)
+                          E2 <= E2 + 2*sext(c2)
+
+so that acc at bin n of chirp m equals m*(c0*2^8 + c1*n + c2*n^2) modulo 2^40.
+The position mu is bits 39:8 of the accumulator as unsigned 8.24. Its integer
+part is ``k0 = acc[39:32]`` and its phase ``p = acc[31:25]``. The recurrence
+is exact, so mu carries no accumulated error over the 512 bins. The only error
+is the resolution of c1 and c2 (2^-32), which moves mu by at most
+127 * (511 + 511^2) * 2^-33, about 2^-8 at m = 127 and n = 511, half of one
+interpolator phase (2^-7). The model uses the same coefficients, so the result
+is still bit-exact.
+
+Interpolation
+~~~~~~~~~~~~~
+
+Tap t (0 to 7) of lane L reads input chirp b + k with ``k = k0 - 3 + t``,
+word i, sample L, and coefficient h[p][t]::
+
+    y_I = sat(round( sum over taps of h[p][t] * I[k] ))      F = 11
+    y_Q = sat(round( sum over taps of h[p][t] * Q[k] ))      F = 11
+
+h is signed 12-bit (Q1.11), each product is 28 bits and the sum of eight is
+kept at 31 bits. A tap contributes zero when k < 0 or k > M-1 (outside the
+frame), or when |k - m| > 5 (outside the window). The second case also sets
+the sticky KS_RANGE_ERROR event. A tap that contributes zero enables no bank.
+
+Flow control
+~~~~~~~~~~~~
+
+With M <= 128 and a fractional bandwidth of at most 2%, |mu - m| <= 1.29, so
+every tap of output chirp m lies in frame chirps m-5 to m+5. The reader starts
+output chirp m once chirp b + min(m+5, M-1) is completely written. The oldest
+chirp still needed is b + max(m-5, 0), and the writer may write chirp j only
+when j - 16 is older than that. It therefore runs up to ten chirps ahead of the
+reader, and never writes a bank that is being read. Chirps are counted across
+frames, so the next frame is written while the last one is still read.
+
+The writer takes its set at the first beat of its frame from the queue filled
+by the spectral pass, and passes it to the reader through a second two-entry
+queue. The writer waits at a frame start while either queue blocks it: the
+first is empty or the second is full.
+
+Output framing
+~~~~~~~~~~~~~~
+
+Output chirp m has N/2 beats. ``ks_out_tlast`` is set on beat N/2-1 of every
+chirp and ``ks_out_tuser`` on beat 0 of chirp 0. The writer checks the input
+framing as the spectral pass does, sets KS_FRAMING_ERROR on a mismatch, and
+hunts for ``_tuser`` after an enable, an abort or a core reset.
+
+Coefficients
+~~~~~~~~~~~~
+
+The table holds 128 phases of 8 taps. Each lane has two macros. Word p of the
+first holds taps 0 to 3 of phase p and word p of the second taps 4 to 7, tap t
+in bits 12(t mod 4)+11 to 12(t mod 4). Bits 63:48 are written as zero. Both
+lanes hold the same table. Software loads a phase as four 32-bit words; the
+write of the fourth commits all eight taps to the four macros at once. The
+interface description gives the addresses and the access rules.
+
+Enables and aborts
+------------------
+
+SP_ENABLE and KS_ENABLE are part of the set. A commit that sets an enable
+starts the pass hunting for a frame. A commit that clears an enable aborts the
+pass at once: no further input beat is accepted, the phasors, positions and
+queued sets are discarded, and beats already accepted finish at the output
+under the stream rules (``_tvalid`` is never withdrawn). An output chirp or
+frame can therefore end without its ``_tlast`` or frame. Clearing either
+enable empties the queue of sets between the passes, so to recover from a
+fault software aborts both passes together and enables them again.
+
+Resets
+------
+
+``rst_n`` resets the core (clk domain). It asserts asynchronously and
+deasserts through a reset synchronizer in clk. ``hresetn`` resets the fabric
+side (hclk domain). It deasserts synchronously to hclk, as AHB-Lite defines it,
+and the AHB front end takes it directly. Every other register resets
+synchronously, because ASAP7's scan flops have no reset pin. Every branch clock
+gate is open while its domain is in reset, so that gated registers see edges.
+
+Each side learns of its partner's reset through a reset synchronizer in its own
+clock that the partner's reset clears asynchronously, followed by two plain
+flops of its own clock before any logic uses it (so that no synchronous logic
+sees an asynchronous edge). While either side is in reset, both sides hold
+their request, acknowledge and event toggles and their edge detectors at 0.
+The toggle synchronizers have three flops, one more than the partner-reset
+path, so the partner's reset is always seen before its cleared toggles are.
+
+``rst_n`` alone
+    The core returns to idle with the reset set (both passes disabled). Stream
+    ``_tready`` and ``_tvalid`` are low while the core is in reset. The fabric
+    side sees the core in reset (STATUS.CORE_IN_RESET), sets the CORE_RESET
+    event, ends a pending commit or coefficient access (the commit is dropped,
+    an access waiting in wait states gets ERROR), and answers every access that
+    needs the core with ERROR until the core is out of reset. The shadow
+    registers keep their values, so software commits again afterwards.
+
+``hresetn`` alone
+    The register file returns to its reset values and ``irq`` falls. The core
+    keeps its committed set and finishes its frames with it. Events that occur
+    while the fabric side is in reset are lost.
+
+Both together
+    Everything returns to its reset state.
+
+Minimum length
+    Each reset must stay asserted for at least 20 ns in functional mode, or 8
+    cycles of the slower clock in any mode. The longest chain it must clear is
+    the partner's view of it: reset synchronizer (2 cycles) and two resample
+    flops (2 cycles) in hclk, then the clearing of the toggles (1 cycle), which
+    is 5 hclk cycles or 12.5 ns. The core's own pipelines clear in one edge
+    each, since every gate is open during reset, and 20 ns is 28 clk cycles.
+
+In ``test_mode`` the synchronized resets follow the reset ports and every
+clock gate is enabled by ``scan_en``.
+
+Timing figures
+--------------
+
+Spectral latency
+    Cycles from the edge that accepts an input beat to the edge after which its
+    output beat is valid on ``spec_out``, with ``spec_out_tready`` high. The
+    limit is 8; the pipeline takes 6.
+
+Keystone latency
+    Cycles from the bank read of a beat's taps to the edge after which the beat
+    is valid on ``ks_out``. A bank read of output chirp m can be issued no
+    earlier than 3 cycles after the edge that accepts the last input beat of
+    chirp b + min(m+5, M-1) (skid register, write register, write). The
+    testbench therefore measures the cycles from that accepting edge to the
+    first output beat of chirp m and subtracts 3, which bounds the latency from
+    above. The limit is 12; the pipeline takes 8.
+
+Chirp cycles
+    Cycles between the first output beats of successive chirps of a pass in
+    steady state, with both streams at full rate and N = 512. The limit is 256.
+
+Idle
+    Configured and enabled, both clocks running, no stream traffic. Only the
+    input skids, the clock-gate enable registers, the synchronizers and the AHB
+    front end are clocked. The phasor FIFOs fill after each commit and then
+    stop.
