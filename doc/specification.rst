@@ -101,8 +101,10 @@ with ``A[i] = round(atan(2^-i) / (2 pi) * 2^24)``:
 
 The quadrant then maps (x, y) to (c, s): quadrant 0 gives (x, y), 1 gives
 (-y, x), 2 gives (-x, -y) and 3 gives (y, -x), each at 21 bits. The phasor is
-``cos = sat(round(c))`` and ``sin = sat(round(s))`` with F = 2, so 16-bit Q1.15.
-A phase of 0 gives cos = 32767 (saturated) and sin = 0.
+``cos = sat(round(c))`` and ``sin = sat(round(s))`` with F = 3, so 16-bit Q1.15.
+A phase of 0 gives cos = 32767 (saturated) and sin = 0. The CORDIC leaves a
+small residue, so a quarter turn (0x4000_0000) gives cos = 1 and sin = 32767,
+not exactly 0 and 1.
 
 Correction
 ~~~~~~~~~~
@@ -198,9 +200,11 @@ word i, sample L, and coefficient h[p][t]::
     y_Q = sat(round( sum over taps of h[p][t] * Q[k] ))      F = 11
 
 h is signed 12-bit (Q1.11), each product is 28 bits and the sum of eight is
-kept at 31 bits. A tap contributes zero when k < 0 or k > M-1 (outside the
-frame), or when |k - m| > 5 (outside the window). The second case also sets
-the sticky KS_RANGE_ERROR event. A tap that contributes zero enables no bank.
+kept at 31 bits. k0 is unsigned, so k runs from -3 to 259 and a position that
+wraps below zero lands near k = 255. A tap contributes zero when k < 0 or
+k > M-1 (outside the frame), or when |k - m| > 5 (outside the window). A tap
+outside the window sets the sticky KS_RANGE_ERROR event, whether or not it is
+also outside the frame. A tap that contributes zero enables no bank.
 
 Flow control
 ~~~~~~~~~~~~
@@ -320,3 +324,97 @@ Idle
     input skids, the clock-gate enable registers, the synchronizers and the AHB
     front end are clocked. The phasor FIFOs fill after each commit and then
     stop.
+
+Clocking
+--------
+
+============ ========= ============= =========================================
+clock        period    sinks (est.)  tree
+============ ========= ============= =========================================
+clk          709 ps    11,000 flops, root near the core centre, branch gates
+                       20 macros     near the root, macro branch built early
+hclk         2.5 ns    1,500 flops   small tree below the north edge
+============ ========= ============= =========================================
+
+The two clocks are asynchronous. Every signal that crosses between them goes
+through a synchronizer (two flops for levels, three for toggles) or is data
+held stable under a request and acknowledge handshake. In shift mode both
+clocks run at 10 ns with ``scan_en`` and ``test_mode`` high. There are eight
+scan chains, seven on clk and one on hclk, so that no chain crosses clocks.
+Reset synchronizer flops stay off the chains.
+
+Clock gating has two levels. Branch gates near the root cover the phase
+generator and CORDICs, the spectral lanes, the keystone writer, the keystone
+reader and lanes, the coefficient macros and each window bank. Each gate's
+enable comes straight from a register that is set one cycle ahead, because a
+gate near the root sees an early clock and leaves little time for enable
+logic. Leaf gates are inferred in synthesis on registers with enables.
+
+Both macros have only a typical timing view, which sign-off derates by 10%.
+Their inputs need 55 ps of hold at every corner. We build the macro branch of
+the clock tree early (about 45 ps at FF, 75 ps at SS) so that skew, not a
+buffer on each of the 1,476 macro inputs, meets most of that hold. The K0
+stage, whose registers drive the macro inputs, pays for the offset and keeps
+about 450 ps, and the read path gains it.
+
+Sizes and margins
+-----------------
+
+At SS, 709 ps less 25 ps of uncertainty and the 5% derate leaves about 640 ps
+for clock-to-Q, logic and setup. In LVT at SS a full adder's sum takes about
+100 ps, a scan flop's clock-to-Q about 70 ps and its setup about 30 ps, so a
+stage holds at most three levels of 3:2 compression or one 32-bit add. The
+spectral lane sums about 17 rows a component (six levels, two stages), and the
+keystone lane about 56 rows (nine levels, three stages). The two recurrences
+are single-cycle loops with one carry-save row and one fast adder, 32 bits
+for the phase and 40 bits for the position.
+
+The macros take 12,680 um2: 16 window banks of 16.72 x 42 um and 4
+coefficient macros of 16.72 x 21.6 um.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as tall as it is wide, with its long side
+on the west where the FFT engine abuts. The starting utilization of 62% fixes
+the outline. The streams' pins sit on the west edge, the keystone ports at the
+south end (y = 0 to 60 um) and the spectral ports from y = 60 um northwards.
+AHB-Lite, the clocks, the resets, ``irq`` and the scan ports sit on the north
+edge. Signals are routed on M1 to M7, and M8 and M9 carry the SoC's power.
+
+The sixteen window banks stand in four columns of four from the south core
+edge, two columns on each side of a central spine:
+
+============== =============================================================
+x from west    content
+============== =============================================================
+0 to 26 um     keystone skids, writer and output at the south end, spectral
+               skids and pass from y = 60 um northwards
+26 to 43 um    outer-west bank column, mirrored so that the pins face east
+43 to 57 um    channel with those banks' read registers
+57 to 74 um    inner-west bank column, pins east
+74 to 110 um   spine: the inner banks' read registers, the tap crossbar and
+               both lanes' datapaths
+110 to 127 um  inner-east bank column, pins west
+127 to 141 um  channel
+141 to 158 um  outer-east bank column, flush with the core edge
+============== =============================================================
+
+Above the bank columns the spectral pass continues over the west columns.
+Lane 0's coefficient pair sits over the inner-west column and lane 1's over
+the inner-east column, both facing the top of the spine. The AHB slave and
+the crossings sit under the north pins. No region is planned above 65% cell
+density. Macros block M1 to M4 only, so the crossbar's wires run over the
+columns on M5 to M7. The channels are 14 um wide, the least width that still
+gets tap cells.
+
+Each bank read register is a 64-row column beside its macro's ``rd_out``
+pins, bit 0 at the bottom as the pins run. The spine holds the lanes' columns
+in tiers: the tap operand band (16 columns of 32 bits) at the centre of the
+bank stack, lane 0 west of lane 1, and the adder-tree bands above it. The
+slice script places every column FIXED after the floorplan and before global
+placement, and the rest of the logic is placed around them.
+
+The power grid has M1 and M2 followpins, M5 and M6 straps (M5 also over the
+macros to reach their M4 pins), M7 straps, and M8 and M9 straps in the SoC's
+pattern as the block's supply pins.

@@ -1,0 +1,2 @@
+model/windermere_model.sv
+tests/model_check.sv
