@@ -1,4 +1,4 @@
-// Two-entry skid buffer with registered ready, valid and data
+// Two-entry stream buffer with registered ready and valid
 module stream_skid #(
   parameter int WIDTH = 66
 ) (
@@ -14,59 +14,60 @@ module stream_skid #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic             main_valid_q;
-  logic [WIDTH-1:0] main_q;
-  logic             spare_valid_q;
-  logic [WIDTH-1:0] spare_q;
+  logic [WIDTH-1:0] entry_q [2];
+  logic             write_pointer_q;
+  logic             read_pointer_q;
+  logic [1:0]       count_q;
   logic             ready_q;
+  logic             valid_q;
 
-  logic             accept;
-  logic             main_free;
-  logic             spare_valid_next;
+  logic             push;
+  logic             pop;
+  logic [1:0]       count_next;
 
-  assign accept = in_valid && ready_q;
-  assign main_free = out_ready || !main_valid_q;
+  assign push = in_valid && ready_q;
+  assign pop = valid_q && out_ready;
 
   always_comb begin
-    spare_valid_next = spare_valid_q;
-    if (main_free) begin
-      spare_valid_next = 1'b0;
-    end else if (accept) begin
-      spare_valid_next = 1'b1;
+    count_next = count_q;
+    if (push && !pop) begin
+      count_next = count_q + 2'd1;
+    end else if (pop && !push) begin
+      count_next = count_q - 2'd1;
     end
   end
 
   // Control
   always_ff @(posedge clk) begin
     if (reset) begin
-      main_valid_q <= 1'b0;
-      spare_valid_q <= 1'b0;
+      write_pointer_q <= 1'b0;
+      read_pointer_q <= 1'b0;
+      count_q <= 2'd0;
       ready_q <= 1'b0;
+      valid_q <= 1'b0;
     end else begin
-      if (main_free) begin
-        main_valid_q <= spare_valid_q || accept;
+      if (push) begin
+        write_pointer_q <= !write_pointer_q;
       end
-      spare_valid_q <= spare_valid_next;
-      ready_q <= !spare_valid_next;
+      if (pop) begin
+        read_pointer_q <= !read_pointer_q;
+      end
+      count_q <= count_next;
+      ready_q <= count_next != 2'd2;
+      valid_q <= count_next != 2'd0;
     end
   end
 
-  // Data
+  // The free entry samples the input on every edge, whether or not a beat
+  // moves, so that no port signal reaches the data registers' enables.
   always_ff @(posedge clk) begin
-    if (main_free) begin
-      if (spare_valid_q) begin
-        main_q <= spare_q;
-      end else if (accept) begin
-        main_q <= in_data;
-      end
-    end
-    if (accept && !main_free) begin
-      spare_q <= in_data;
+    if (count_q != 2'd2) begin
+      entry_q[write_pointer_q] <= in_data;
     end
   end
 
   assign in_ready = ready_q;
-  assign out_valid = main_valid_q;
-  assign out_data = main_q;
+  assign out_valid = valid_q;
+  assign out_data = entry_q[read_pointer_q];
 
 endmodule
