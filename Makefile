@@ -1,0 +1,37 @@
+# Windermere-RVP build
+# The tool commands live in tools/tools.mk; this file names the steps.
+
+include tools/tools.mk
+
+CONFIG := signoff/windermere.toml
+SIGNOFF ?= signoff
+SIGNOFF_OUT := build/signoff
+SIGNOFF_CORES ?= 8
+
+.PHONY: all ci model-check bench mutants early check-floorplan-case clean
+
+all: layout checks early
+
+# Model self-check
+model-check:
+	mkdir -p build/model
+	verilator --binary --timing -Wno-fatal -j 2 --Mdir build/model/obj --top-module model_check -f tests/cases/model_check.f -o model_check > build/model/build.log
+	build/model/obj/model_check
+
+# Sign-off groups that need only the sources
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench -j $(SIGNOFF_CORES)
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j $(SIGNOFF_CORES)
+
+# Constraints and taps on the placed block
+early: $(BUILD_DIR)/place.def
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_CORES)
+
+# The test command of the README and of CI
+ci: model-check bench mutants synth layout checks early
+	@echo "ci: all steps passed"
+
+clean:
+	rm -rf build/flow build/signoff build/model
