@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci model-check bench mutants early check-floorplan-case clean
+.PHONY: all ci model-check bench mutants early check-floorplan-bad clean
 
 all: layout checks early
 
@@ -29,8 +29,15 @@ mutants:
 early: $(BUILD_DIR)/place.def
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/place.def --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_CORES)
 
+# The floorplan check must reject a stream pin moved to the south edge
+check-floorplan-bad: $(BUILD_DIR)/place.def
+	python3 tests/move_pin.py $< $(BUILD_DIR)/bad_pin.def 'ks_in_tdata[5]'
+	if CHECK_INPUT=$(BUILD_DIR)/bad_pin.def $(LAYOUT) $(LAYOUT_FLAGS) flow/check_floorplan.tcl > $(BUILD_DIR)/bad_pin.log 2>&1; then echo "floorplan check passed a bad input"; exit 1; fi
+	grep "FAIL" $(BUILD_DIR)/bad_pin.log
+	grep -q "FAIL ks_in_tdata.5. is on the" $(BUILD_DIR)/bad_pin.log
+
 # The test command of the README and of CI
-ci: model-check bench mutants synth layout checks early
+ci: model-check bench mutants synth layout checks check-floorplan-bad early
 	@echo "ci: all steps passed"
 
 clean:
