@@ -36,8 +36,8 @@ define eq_prove
 	rm -rf $$run/in $$run/job.yaml $$run/report.json $$run/eqcheck.* $$run/difference.vcd $$run/exit_code && \
 	mkdir -p $$run/in && \
 	cd $(ROOT_DIR) && \
-	echo "gatesyn ref: $$run/in/reference.v" && \
-	gatesyn ref --top $(EQ_TOP) $(addprefix --lib ,$(EQ_CELL_LIBS) $(EQ_MACRO_LIBS)) \
+	echo "reference: $$run/in/reference.v" && \
+	$(SYNTH) ref --top $(EQ_TOP) $(addprefix --lib ,$(EQ_CELL_LIBS) $(EQ_MACRO_LIBS)) \
 		$(addprefix --remove-port ,$(EQ_REMOVED_PORTS)) --threads $(EQ_THREADS) \
 		--findings $$run/in/reference.findings -o $$run/in/reference.v \
 		$(EQ_SOURCES) > $$run/reference.log 2>&1 || { tail -20 $$run/reference.log; exit 1; } ; \

@@ -107,7 +107,7 @@ def main():
         "coarse_cells: true",
         f"clock: {quoted(arguments.clock)}",
     ]
-    # With two clocks the pulse guard cannot hold, so crossings are left to the CDC review.
+    # The control rule is off with several clocks, so glitches and crossings are not checked here.
     if len(arguments.clock) > 1:
         lines.append("control_rule: off")
     if constants:

@@ -55,7 +55,7 @@ if {[llength $clock_gates]} {
 
 read_sdc -read_dir /opt/signoff $root/constraints/windermere_func.sdc
 
-synthesize
+synthesize -stages $out_dir/stages
 
 write_netlist $out_dir/synth.v
 report_cell_usage > $out_dir/cells.rpt
