@@ -2,6 +2,7 @@
 # The tool commands live in tools/tools.mk; this file names the steps.
 
 include tools/tools.mk
+include tools/eqcheck.mk
 
 CONFIG := signoff/windermere.toml
 SIGNOFF ?= signoff
