@@ -100,8 +100,7 @@
   "flow": {
     "config": "flow/setup.tcl",
     "sdc": [
-      "constraints/windermere_func.sdc",
-      "constraints/windermere_shift.sdc"
+      "constraints/windermere_func.sdc"
     ]
   },
   "goal": {
