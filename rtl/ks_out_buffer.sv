@@ -97,6 +97,6 @@ module ks_out_buffer #(
   assign frame_done = frame_done_q;
   assign holding = stored || out_valid;
 
-  assert property (@(posedge clk) disable iff (reset) !(push && count_q == (POINTER_WIDTH + 1)'(DEPTH)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && count_q == (POINTER_WIDTH + 1)'(DEPTH)));
 
 endmodule

@@ -278,7 +278,7 @@ module ks_read_ctrl #(
 
   assign active = beat_valid || waiting || issue_valid_q || lanes_need || stage_q[STAGES-2].valid || stage_q[STAGES-1].valid;
 
-  assert property (@(posedge clk) disable iff (reset) used_q <= 5'(OUT_DEPTH));
-  assert property (@(posedge clk) disable iff (reset) !(beat_valid && count_q == 3'(QUEUE_DEPTH) && !pop));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) used_q <= 5'(OUT_DEPTH));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(beat_valid && count_q == 3'(QUEUE_DEPTH) && !pop));
 
 endmodule

@@ -71,7 +71,7 @@ module ks_set_queue #(
   assign valid = valid_q;
   assign head = entry_q[read_pointer_q];
 
-  assert property (@(posedge clk) disable iff (reset || flush) !(push && full_q && !pop));
-  assert property (@(posedge clk) disable iff (reset || flush) !(pop && !valid_q));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || flush !== 1'b0) !(push && full_q && !pop));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || flush !== 1'b0) !(pop && !valid_q));
 
 endmodule

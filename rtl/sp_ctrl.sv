@@ -425,10 +425,10 @@ module sp_ctrl
   assign busy = busy_q;
 
   // Checks
-  assert property (@(posedge clk) disable iff (reset) ks_set_push |-> !ks_set_full);
-  assert property (@(posedge clk) disable iff (reset) truncate |-> {3'd0, claims_q} <= phasor_count_q);
-  assert property (@(posedge clk) disable iff (reset) outstanding_q <= STORE_DEPTH);
-  assert property (@(posedge clk) disable iff (reset) phasor_count_q <= outstanding_q);
-  assert property (@(posedge clk) disable iff (reset) core_set_commit |=> !core_set_commit);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) ks_set_push |-> !ks_set_full);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) truncate |-> {3'd0, claims_q} <= phasor_count_q);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) outstanding_q <= STORE_DEPTH);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) phasor_count_q <= outstanding_q);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) core_set_commit |=> !core_set_commit);
 
 endmodule

@@ -219,6 +219,6 @@ module spectral_pass
   assign out_tlast = out_data[64];
 
   // The port ready and the skid's own ready track the same occupancy
-  assert property (@(posedge clk) disable iff (reset) in_ready |-> skid_in_ready);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) in_ready |-> skid_in_ready);
 
 endmodule

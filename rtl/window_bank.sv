@@ -79,7 +79,7 @@ module window_bank (
 
   // Single port: a read and a write never meet, and every request finds
   // the gate open for its input registers.
-  assert property (@(posedge clk) disable iff (reset) !(read_enable && write_enable));
-  assert property (@(posedge clk) disable iff (reset) (read_enable || write_enable) |-> enable_q);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(read_enable && write_enable));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (read_enable || write_enable) |-> enable_q);
 
 endmodule
