@@ -1,0 +1,278 @@
+Windermere-RVP verification
+===========================
+
+The testbench checks Windermere-RVP at its ports against the specification
+(*Windermere-RVP specification*) and the interface description
+(*Windermere-RVP interface*). It was written from those two documents and not
+from the RTL. Every output beat is compared bit for bit with the reference
+model (``model/windermere_model.sv``), and every register read, response,
+wait state, event and ``irq`` level is compared with what the bench knows of
+the block at that moment.
+
+The design is instantiated once as ``dut`` with its default parameters. The
+bench drives every top port, does not reach inside the design, and writes no
+files. The same runs serve the RTL, the synthesized netlist and the routed
+netlist, from a random start state or from all ones.
+
+Testbench
+---------
+
+============================ ==================================================
+file                         contents
+============================ ==================================================
+``tb/windermere_tb.sv``      top module ``windermere_tb``: clocks, resets, the
+                             design, monitors and the runs
+``tb/windermere_scoreboard.sv`` what the bench knows: committed sets, shadow
+                             registers, coefficient table, events and the
+                             expected streams
+``tb/windermere_tb_pkg.sv``  register map, records of frames and events
+``tb/ahb_master.sv``         pipelined AHB-Lite master with a second slave that
+                             inserts wait states, and the response rules
+``tb/stream_source.sv``      AXI4-Stream source with random gaps
+``tb/stream_sink.sv``        AXI4-Stream sink with random or held-low ready, and
+                             the rule that an offered beat never changes
+============================ ==================================================
+
+``clk`` runs at the period given by ``+period_ns`` (0.709 ns by default) and
+``hclk`` at 2.5 ns. The two clocks start out of phase, and since 709 ps and
+2.5 ns have no common divisor the phase between them walks through every
+picosecond. Inputs change on the rising edge and every output is sampled on
+the falling edge, so the bench does not depend on the order of events within
+a time step and reads a netlist the same way as the RTL.
+
+Every run starts with both resets asserted. Checks are armed once the resets
+have acted (ten clk cycles into the first reset), so nothing is judged from
+the start state. From then on, whenever its domain is out of reset, no control
+output may be unknown: ``_tready``, ``_tvalid``, ``ahb_hreadyout``,
+``ahb_hresp`` and ``irq``, and ``_tdata``, ``_tlast`` and ``_tuser`` of an
+offered beat. This is the four-state check of the requirements, and it runs in
+every run.
+
+How the expected streams are built
+----------------------------------
+
+The sources keep every beat they offer. The bench follows each pass as the
+specification describes it: after an enable, an abort or a core reset it
+discards beats until one carries ``_tuser``, and between frames the beat after
+the last beat of chirp M-1 starts the next frame. A beat whose ``_tlast`` or
+``_tuser`` differs from the configured framing raises the framing error event,
+and the output framing follows N and M of the set.
+
+A spectral frame uses the set committed last before its first beat was
+accepted. The bench knows the set certainly once it has read COMMIT_PENDING
+clear. A frame that starts while a commit is in flight may use either set, so
+the bench keeps both as candidates and drops a candidate at the first output
+beat that it does not explain. The whole frame must be explained by one set.
+A keystone frame takes the candidates of the spectral frame that queued its
+set, so keystone frame F is held to the set of spectral frame F. The spectral
+output is not connected to the keystone input. The bench drives the keystone
+input itself with frames of the same sizes, as the FFT engine would.
+
+An output beat of keystone chirp m may not appear before input chirp
+b + min(m+5, M-1) has been accepted. Range errors come from the model, and the
+bench also expects KS_RANGE_ERROR as early as the input chirp that enables a
+chirp with an out-of-window tap, because the reader may flag it before the
+beat reaches the output.
+
+Registers and events
+--------------------
+
+Every read is checked. Shadow registers, IRQ_ENABLE and the coefficient window
+must read back what was written, with unlisted fields at 0. STATUS.CORE_IN_RESET
+must follow ``rst_n`` except within 15 ns of a reset edge or of the end of a
+fabric reset, and COMMIT_PENDING must be set on a read within 9 ns of a commit
+(less than the three-flop toggle crossing allows for an acknowledge).
+
+Each EVENTS bit is modelled as a window: an event raised in the core must land
+within 25 ns, a landing near a write of 1 or near a reset leaves the bit open
+until a read settles it, and an event that a reset may have lost can appear or
+not. A read of 0 after a sure event fails, and so does a read of 1 with no
+possible event. ``irq`` is checked on every hclk cycle against the same model
+and IRQ_ENABLE, except for two cycles after a write to EVENTS or IRQ_ENABLE.
+
+The AHB-Lite master checks every response: IDLE and BUSY transfers get OKAY
+with no wait state, an ERROR response takes two cycles (``ahb_hreadyout`` low
+then high, ``ahb_hresp`` high in both), and a register access takes no wait
+state. A shadow write or commit while a commit is pending may wait, and a
+coefficient access may wait. The bench predicts ERROR for an unmapped address,
+a size other than a word, a commit or coefficient access while the core is in
+reset, and a coefficient access while the keystone pass is enabled or has a
+beat in flight.
+
+Runs
+----
+
+A run is selected with ``+test=NAME``. ``+seed=N`` changes the random choices
+and ``+verbose`` prints frame starts, EVENTS accesses and ``irq``. Each run
+ends with ``BENCH PASS``, or prints ``BENCH FAIL`` with the reason and stops. A
+watchdog fails a run after 400 us of simulated time, and a second one fails it
+when no beat or transfer moves for 20,000 clk cycles while work is pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 30 20
+
+   * - run
+     - drives
+     - checks
+     - covers
+   * - workload
+     - windowed-sinc table, N = 512, M = 12, three frames on both passes at
+       full rate, then 2.1 us of idle with both passes enabled
+     - both streams against the model, frame-done events, busy bits clear;
+       prints the figures below and fails above their limits
+     - finding 9; throughput and latency
+   * - random
+     - random table, 40 random sets (N from 2 to 512, M from 1 to 24, random
+       and out-of-window keystone scales), random gaps, bursts and ready on
+       all four streams, long stalls on both outputs, random AHB idle cycles
+       and transfers to a second slave with wait states
+     - both passes against the model, range errors, ``irq`` with a random
+       IRQ_ENABLE
+     - findings 2, 6 and 7 in passing
+   * - errors
+     - hunting through beats without ``_tuser``, each of four framing flaws on
+       each pass alone and on both, out-of-window positions (c0 = 1.1, M = 64),
+       out-of-frame taps, sizes other than a word, holes in the map, unlisted
+       fields, writes to STATUS, IDLE and BUSY transfers, transfers to another
+       slave
+     - framing and range events, no event while hunting, outputs keep the
+       configured framing, ERROR responses change nothing, W1C and ``irq`` for
+       every EVENTS bit, busy bits inside and after a frame
+     -
+   * - coefficients
+     - random table with pipelined writes, read-back of all 512 words, staged
+       words written to another phase, accesses with KS_ENABLE set (idle, in
+       mid-frame, and with SP_ENABLE clear) and with a keystone beat held in
+       flight after an abort
+     - sign extension on read, ERROR and COEF_ACCESS_ERROR with the table
+       unchanged, keystone output with the new table after hunting again
+     -
+   * - reconfigure
+     - commit between frames after the phasors are parked (p0 a quarter turn
+       away), commit during a frame, a frame that starts between two shadow
+       writes, a shadow write and a second commit while a commit is pending,
+       two commits before a frame, commits that land in the last 24 beats of
+       a frame with the next frame right behind it, commits that land 0 to 30
+       cycles from a frame start
+     - each frame against its set, wait states on the held writes, keystone
+       frame F+1 on the set of spectral frame F+1
+     - findings 2 and 7; review case 1
+   * - short_frames
+     - M = 1, 2 and 4 (N = 2, 8 and 16), seven frames each with ``ks_out`` held
+       low for 3000 cycles, eight M = 4 frames at full rate, then twelve frames
+       of mixed length with one commit each
+     - both passes against the model, no set queue overrun
+     - findings 5 and 6
+   * - long_frames
+     - M = 128, N = 32, three frames back to back, c1 > 0 in the first and
+       c1 < 0 in the next two (committed during the first), gaps and a long
+       ``ks_out`` stall
+     - keystone output up to m = 127 against the model
+     - findings 6 and 8; window banks rewritten over more than 16 chirps
+   * - core_reset
+     - ``rst_n`` alone after beat 100 of chirp 7 (N = 512, M = 128) with both
+       sources still offering, a COMMIT, coefficient read and shadow write
+       during the reset, a commit and a coefficient read from the first hclk
+       cycle after it, an abort in mid-chirp, a core reset during a
+       coefficient access
+     - handshakes low in reset, CORE_IN_RESET, CORE_RESET, ERROR at once, the
+       set returns to its reset value, both passes hunt, a full frame after
+       each
+     - finding 1 and 3; review case 2
+   * - fabric_reset
+     - ``hresetn`` alone in mid-frame, in eight cycles of a commit, in eight
+       cycles of an event crossing, during a coefficient access, with a read
+       and a write queued for the first hclk cycle after it rises
+     - register reset values, the core keeps and finishes its set, a commit
+       cut by the reset is whole or absent, lost events stay lost, ``irq``
+       falls, the first transfer completes normally
+     - findings 3 and 4
+   * - reset_sweep
+     - 20 ns resets: ``rst_n`` alone and ``hresetn`` alone in each half hclk
+       cycle of a commit and at each of 12 delays after a frame-done event,
+       then with one commit done, ``hresetn`` at 16 phases of clk and ``rst_n``
+       at 16 phases of hclk
+     - no false commit, acknowledge or event, the next commit works and the
+       next frame uses it
+     - finding 3; review case 3
+   * - reset_both
+     - both resets for 20 ns from the start and five times more at random
+       phases in mid-traffic
+     - every register at its reset value, busy bits clear, passes disabled,
+       coefficient table kept, traffic after each reset
+     - finding 1
+
+Figures
+-------
+
+The workload run prints these lines, which sign-off reads as
+``bench_NAME``. The run fails when a figure is above the specification's
+limit.
+
+============================ ========================================== =====
+figure                       measured as                                limit
+============================ ========================================== =====
+``spectral_chirp_cycles``    largest gap between the first output beats  256
+                             of successive chirps, from the third chirp
+``keystone_chirp_cycles``    the same on ``ks_out``, from the second     256
+                             output chirp
+``spectral_latency_cycles``  largest number of clk edges from the edge   8
+                             that accepts a beat to the edge after which
+                             its output beat is valid
+``keystone_latency_cycles``  edges from the acceptance of the last beat  12
+                             of chirp b+m+5 to the first output beat of
+                             chirp m, less 3, largest over chirps with
+                             m+5 <= M-1
+``load_start_ns``,           from the first keystone output beat to the
+``load_end_ns``              last spectral input beat, while both passes
+                             run at full rate
+``idle_start_ns``,           2.1 us after the traffic, both clocks
+``idle_end_ns``              running, both passes enabled, no stream or
+                             AHB traffic
+============================ ========================================== =====
+
+Running
+-------
+
+The bench needs the RTL, the macro models in ``rtl/macro_models/``, a model of
+the clock-gate cell ``ICGx1_ASAP7_75t_R``, the reference model and the files
+in ``tb/``, with ``model/windermere_model.sv``, ``tb/windermere_tb_pkg.sv`` and
+``tb/windermere_scoreboard.sv`` ahead of the other bench files. With Verilator::
+
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal \
+        --top-module windermere_tb -o windermere_tb \
+        ICG_MODEL.v rtl/windermere_pkg.sv rtl/compressor_pkg.sv rtl/*.sv \
+        rtl/macro_models/*.sv model/windermere_model.sv \
+        tb/windermere_tb_pkg.sv tb/windermere_scoreboard.sv tb/ahb_master.sv \
+        tb/stream_source.sv tb/stream_sink.sv tb/windermere_tb.sv
+    obj_dir/windermere_tb +test=workload +period_ns=0.709
+
+The kit's model of the clock-gate cell is written with a UDP latch, which
+Verilator does not take, so a Verilator run needs a behavioural model of the
+same cell (a latch that is open while the clock is low, ANDed with the clock).
+The four-state simulator takes the kit's model as it is.
+
+All eleven runs take about 3 s together in Verilator. Each run prints
+``BENCH PASS`` as its last line of its own.
+
+Not covered
+-----------
+
+* Scan shift and ``test_mode``. The bench holds ``scan_en``, ``test_mode`` and
+  ``scan_in`` at 0 and does not read ``scan_out``. The scan shift simulation
+  through every chain is a separate script.
+* The window banks and coefficient macros are not observed directly, since the
+  bench does not reach inside the design. A bank read and written in the same
+  cycle (design review finding 6) shows only as wrong output data, and the
+  macro wrappers carry their own assertions for it.
+* The exact cycle of a frame start against a commit that lands near it. The
+  bench accepts either set for such a frame and only requires the whole frame
+  to use one of them.
+* Back-to-back AHB transfers during the first ERROR cycle are not cancelled by
+  the master, which AHB-Lite allows but does not require.
+* Reset lengths above the minimum are used in most runs, and the minimum of
+  20 ns in ``reset_sweep`` and ``reset_both``. Resets shorter than the
+  minimum are outside the specification and not run.
+* Findings 10 to 12 of the design review concern placement, slicing and hold
+  and are covered by the layout checks, not by the bench.
