@@ -84,8 +84,8 @@ set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 
 # Crossings between clk and hclk
-# Every crossing goes through a two-flop synchronizer or carries data that the request and
-# acknowledge handshake holds stable. The delay is bounded to one core period, so the held
+# Every crossing goes through a synchronizer (two flops for levels, three for toggles)
+# or carries data that the request and acknowledge handshake holds stable. The delay is bounded to one core period, so the held
 # data settles long before the synchronized request samples it.
 set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -91,7 +91,7 @@ set_output_delay {*}$fabric_side -max 2000 [get_ports {scan_out[7]}]
 
 # Crossings between clk and hclk
 # The functional bounds are kept, because the same wires carry them. Every crossing goes
-# through a two-flop synchronizer or carries data that the request and acknowledge handshake
+# through a synchronizer or carries data that the request and acknowledge handshake
 # holds stable, so one core period of delay leaves the data settled long before it is sampled.
 set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

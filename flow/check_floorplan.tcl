@@ -20,7 +20,8 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # Utilization
-# The floorplan sets 62%, and placement repair may add a few points.
+# The floorplan sets 62%, and placement repair may add a few points. Taps, fillers and
+# decaps are not counted.
 set cell_area 0
 set macro_area 0
 set cells 0
@@ -29,7 +30,7 @@ foreach inst [$block getInsts] {
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
         set cell_area [expr {$cell_area + $area}]
         incr cells
     }
@@ -162,19 +163,148 @@ if {$top_layer > 0} {
 }
 
 # Scan chains
-# Until the chains are stitched the scan inputs drive nothing. Once stitched, each of
-# scan_in[0] to scan_in[7] starts a chain.
-set chains 0
+# Until the chains are stitched the scan inputs drive nothing. Once stitched, scan_in[k]
+# reaches scan_out[k] through one chain of scan flops, QN to SI, where buffers and
+# inverters may stand on a link. Chains 0 to 6 run on clk and chain 7 on hclk, every scan
+# flop is on exactly one chain, the clk chains are within 1% of each other in length, and
+# each slice column keeps its bit order.
+proc link_ends {net} {
+    set flops {}
+    set ports {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend ports [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                continue
+            } elseif {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend flops $inst
+            } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            }
+        }
+    }
+    list $flops $ports
+}
+
+set stitched 0
 for {set chain 0} {$chain < 8} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     if {$net ne "NULL" && [llength [$net getITerms]]} {
-        incr chains
+        incr stitched
     }
 }
-if {$chains == 0} {
+if {$stitched == 0} {
     puts "scan: not stitched yet"
-} elseif {$chains != 8} {
-    fail "$chains scan chains, expected 8"
+} else {
+    set chain_clocks {clk clk clk clk clk clk clk hclk}
+    set on_chain {}
+    set lengths {}
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set position 0
+        set strangers 0
+        while {1} {
+            lassign [link_ends $net] flops ports
+            if {[llength $flops] + [llength $ports] != 1} {
+                fail "chain $chain: the link after position $position reaches [llength $flops] scan inputs and the ports {$ports}"
+                break
+            }
+            if {[llength $ports]} {
+                if {[lindex $ports 0] ne "scan_out\[$chain\]"} {
+                    fail "chain $chain ends on [lindex $ports 0]"
+                }
+                break
+            }
+            set inst [lindex $flops 0]
+            set name [plain_name $inst]
+            if {[dict exists $on_chain $name]} {
+                fail "chain $chain: $name is already on chain [lindex [dict get $on_chain $name] 0]"
+                break
+            }
+            dict set on_chain $name [list $chain $position]
+            set clock [clock_port [[$inst findITerm CLK] getNet]]
+            if {$clock ne [lindex $chain_clocks $chain] && [incr strangers] <= 3} {
+                fail "chain $chain: $name is clocked by '$clock', expected [lindex $chain_clocks $chain]"
+            }
+            if {[regexp $synchronizer_regexp $name] || [string match *reset_sync* $name]} {
+                fail "chain $chain: $name is a synchronizer flop"
+            }
+            set net [[$inst findITerm QN] getNet]
+            incr position
+        }
+        if {$strangers > 3} {
+            fail "chain $chain: $strangers flops on other clocks in all"
+        }
+        lappend lengths $position
+    }
+    puts "scan: chains of [join $lengths {, }] flops"
+
+    set scan_flops 0
+    foreach inst [$block getInsts] {
+        if {[is_scan_flop $inst]} {
+            incr scan_flops
+            if {![dict exists $on_chain [plain_name $inst]]} {
+                fail "[plain_name $inst] is on no chain"
+            }
+        }
+    }
+    set core_lengths [lrange $lengths 0 6]
+    set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+    if {$spread > 0.01 * [tcl::mathfunc::max {*}$core_lengths]} {
+        fail "the clk chains differ by $spread flops"
+    }
+
+    # Slice columns: consecutive bits sit next to each other on one chain, or at the ends
+    # of two chains where a cut falls inside the column.
+    set record [expr {[info exists ::env(SLICES_RECORD)] ? $::env(SLICES_RECORD) : "$build_dir/slices.tsv"}]
+    set file [open $record]
+    gets $file
+    set slices {}
+    while {[gets $file line] >= 0} {
+        lassign [split $line \t] name slice bit
+        dict set slices $slice $bit $name
+    }
+    close $file
+    set broken 0
+    dict for {slice bits} $slices {
+        set previous ""
+        foreach bit [lsort -integer [dict keys $bits]] {
+            set name [dict get $bits $bit]
+            if {![dict exists $on_chain $name]} {
+                continue
+            }
+            lassign [dict get $on_chain $name] chain position
+            if {$previous ne ""} {
+                lassign $previous last_chain last_position
+                set last_length [lindex $lengths $last_chain]
+                set adjacent [expr {$chain == $last_chain && abs($position - $last_position) == 1}]
+                set across [expr {$chain != $last_chain && $last_position in [list 0 [expr {$last_length - 1}]]
+                    && $position in [list 0 [expr {[lindex $lengths $chain] - 1}]]}]
+                if {!$adjacent && !$across} {
+                    incr broken
+                    if {$broken <= 5} {
+                        fail "slice $slice: bit $bit is at chain $chain position $position, apart from the bit below it"
+                    }
+                }
+            }
+            set previous [list $chain $position]
+        }
+    }
+    if {$broken > 5} {
+        fail "$broken breaks of bit order in slice columns in all"
+    }
+    puts "scan: $scan_flops scan flops, [dict size $on_chain] on the chains"
 }
 
 if {$failures} {

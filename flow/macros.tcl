@@ -62,9 +62,11 @@ foreach inst [$block getInsts] {
         place_fixed $inst $x($column) [expr {$core_bottom + $tier * $tier_pitch}] $orientation($column)
         incr banks
     } elseif {[regexp $coef_macro_regexp $name -> lane pair]} {
-        # Each lane's pair sits over its inner column, at the top of the spine.
+        # Each lane's pair sits over its inner column, at the top of the spine. The two
+        # halves stand 2.16 um apart (8 rows, 45 M4 tracks): abutted, the upper half's
+        # lowest read pin lies too near the lower half's obstruction for the router.
         set column [expr {$lane == 0 ? "inner_west" : "inner_east"}]
-        set y [expr {$core_bottom + 4 * $tier_pitch + 2.16 + $pair * $coef_height}]
+        set y [expr {$core_bottom + 4 * $tier_pitch + 2.16 + $pair * ($coef_height + 2.16)}]
         place_fixed $inst $x($column) $y $orientation($column)
         incr coefs
     }

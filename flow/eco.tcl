@@ -1,0 +1,71 @@
+# Post-route repair on extracted wires, where misses are left
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+open_stage route both
+
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.10
+
+# Shift mode is timed here too, for hold on the scan paths.
+read_shift_mode
+read_extraction route
+report_scenes eco_start
+
+set misses 0
+foreach scene $scenes {
+    if {[scene_slack max $scene] < 0 || [scene_slack min $scene] < 0} {
+        set misses 1
+    }
+}
+if {$misses} {
+    # The fillers go for the repair and come back after the detailed route. The setup
+    # margin of 15 ps leaves room for rerouting, which moves the neighbours of every
+    # change, and for the sign-off extraction.
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 15
+    repair_timing -hold -hold_margin 5
+
+    # Shift-mode hold is repaired with the rest. The misses there are first flops of a
+    # chain in a late branch, fed from a scan_in port that is timed from the mean clock
+    # arrival. Any that the repair leaves get buffers before the pin, at most four deep.
+    for {set round 0} {$round < 4} {incr round} {
+        set pins [shift_hold_misses]
+        if {![llength $pins]} {
+            break
+        }
+        foreach pin $pins {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
+                -buffer_name shift_hold -net_name shift_hold
+        }
+        puts "eco: round $round pads [llength $pins] scan inputs for shift hold"
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/eco.congestion.rpt
+    detailed_route -output_drc $build_dir/eco.drc.rpt -verbose 1
+    check_antennas -report_file $build_dir/eco.antenna.rpt
+    filler_placement {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+    global_connect
+    check_placement
+} else {
+    puts "eco: no misses, the routed block stands"
+}
+
+save_stage eco
+write_def $build_dir/final.def
+
+read_extraction eco
+report_scenes eco
+report_hold_buffers eco
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_clock_skew -digits 1
+report_branches $build_dir/eco.branches.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build_dir/eco.timing.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build_dir/eco.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/eco.drv.rpt
+report_design_area
