@@ -14,6 +14,7 @@ LAYOUT ?= laypnr
 LAYOUT_FLAGS ?= -no_init -no_splash -threads $(THREADS) -exit
 IMAGE ?= openroad
 IMAGE_FLAGS ?= -no_init -no_splash -threads $(THREADS) -exit
+KLAYOUT ?= klayout
 
 # Sources: the design's file list, or DESIGN_FILES given on the command line
 DESIGN_JSON := $(ROOT_DIR)/design.json
@@ -21,10 +22,10 @@ DESIGN_FILES ?= $(shell test -f $(DESIGN_JSON) && python3 -c 'import json,sys; p
 NETLIST ?= $(BUILD_DIR)/synth/synth.v
 export NETLIST
 
-STAGES := floorplan macros pins pdn taps scan_swap slices place
+STAGES := floorplan macros pins pdn taps scan_swap slices place scan_stitch cts route eco
 FLOW := $(ROOT_DIR)/flow
 
-.PHONY: synth layout image checks $(STAGES)
+.PHONY: synth layout route gds image checks check-scan-bad $(STAGES)
 
 $(NETLIST): $(SYNTH_SCRIPT) $(ROOT_DIR)/constraints/windermere_func.sdc $(DESIGN_FILES)
 	@test -n "$(DESIGN_FILES)" || { echo "no design files: write design.json or give DESIGN_FILES"; exit 1; }
@@ -43,6 +44,10 @@ $(BUILD_DIR)/taps.odb: $(BUILD_DIR)/pdn.odb $(FLOW)/taps.tcl
 $(BUILD_DIR)/scan_swap.odb: $(BUILD_DIR)/taps.odb $(FLOW)/scan_swap.tcl
 $(BUILD_DIR)/slices.odb: $(BUILD_DIR)/scan_swap.odb $(FLOW)/slices.tcl
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/slices.odb $(FLOW)/place.tcl
+$(BUILD_DIR)/scan_stitch.odb: $(BUILD_DIR)/place.odb $(FLOW)/scan_stitch.tcl
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/scan_stitch.odb $(FLOW)/cts.tcl
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(FLOW)/route.tcl
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(FLOW)/eco.tcl
 
 $(BUILD_DIR)/%.odb:
 	mkdir -p $(BUILD_DIR)
@@ -53,12 +58,32 @@ $(STAGES): %: $(BUILD_DIR)/%.odb
 
 layout: $(BUILD_DIR)/place.odb
 
-# Picture of the placed block
-image: $(BUILD_DIR)/place.png
-$(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb $(FLOW)/image.tcl
-	cd $(ROOT_DIR) && QT_QPA_PLATFORM=offscreen $(IMAGE) $(IMAGE_FLAGS) -log $(BUILD_DIR)/image.log $(FLOW)/image.tcl
+# The routed database, and build/flow/final.def after the post-route repair
+route: $(BUILD_DIR)/eco.odb
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/eco.odb
 
-# Floorplan, scan and slice checks on the placed block
-checks: $(BUILD_DIR)/place.odb
-	cd $(ROOT_DIR) && $(LAYOUT) $(LAYOUT_FLAGS) $(FLOW)/check_floorplan.tcl
-	cd $(ROOT_DIR) && $(LAYOUT) $(LAYOUT_FLAGS) $(FLOW)/slices_check.tcl
+# GDS: the routed DEF merged with the kit's cell layouts
+gds: $(BUILD_DIR)/final.gds
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(FLOW)/gds.py
+	cd $(ROOT_DIR) && $(KLAYOUT) -zz -r $(FLOW)/gds.py -rd def_file=$(BUILD_DIR)/final.def -rd gds_file=$@ > $(BUILD_DIR)/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/gds.log; exit 1; }
+	grep "^gds:" $(BUILD_DIR)/gds.log
+
+# Picture of the routed block, 800 pixels high
+image: $(BUILD_DIR)/final.png
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/final.def $(FLOW)/image.tcl $(FLOW)/image_scale.py
+	cd $(ROOT_DIR) && QT_QPA_PLATFORM=offscreen $(IMAGE) $(IMAGE_FLAGS) -log $(BUILD_DIR)/image.log $(FLOW)/image.tcl
+	cd $(ROOT_DIR) && $(KLAYOUT) -zz -r $(FLOW)/image_scale.py -rd source=$(BUILD_DIR)/final_full.png -rd target=$@
+
+# Floorplan, scan and slice checks, by default on the stitched block (CHECK_STAGE=eco
+# checks the final one)
+CHECK_STAGE ?= scan_stitch
+checks: $(BUILD_DIR)/$(CHECK_STAGE).odb
+	cd $(ROOT_DIR) && CHECK_INPUT=$< $(LAYOUT) $(LAYOUT_FLAGS) $(FLOW)/check_floorplan.tcl
+	cd $(ROOT_DIR) && CHECK_INPUT=$< $(LAYOUT) $(LAYOUT_FLAGS) $(FLOW)/slices_check.tcl
+
+# The scan check must reject a clk flop and an hclk flop that trade chains
+check-scan-bad: $(BUILD_DIR)/scan_stitch.odb
+	cd $(ROOT_DIR) && $(LAYOUT) $(LAYOUT_FLAGS) $(FLOW)/scan_break.tcl > $(BUILD_DIR)/bad_scan.log 2>&1
+	if cd $(ROOT_DIR) && CHECK_INPUT=$(BUILD_DIR)/bad_scan.def $(LAYOUT) $(LAYOUT_FLAGS) $(FLOW)/check_floorplan.tcl >> $(BUILD_DIR)/bad_scan.log 2>&1; then echo "scan check passed a bad input"; exit 1; fi
+	grep -q "FAIL chain 0: .* is clocked by 'hclk'" $(BUILD_DIR)/bad_scan.log
+	grep -c "^FAIL" $(BUILD_DIR)/bad_scan.log
