@@ -3,6 +3,7 @@
 
 include tools/tools.mk
 include tools/eqcheck.mk
+include tools/simulation.mk
 
 CONFIG := signoff/windermere.toml
 SIGNOFF ?= signoff
