@@ -38,9 +38,20 @@ check-floorplan-bad: $(BUILD_DIR)/place.def
 	grep "FAIL" $(BUILD_DIR)/bad_pin.log
 	grep -q "FAIL ks_in_tdata.5. is on the" $(BUILD_DIR)/bad_pin.log
 
-# The test command of the README and of CI
-ci: model-check bench mutants synth layout checks check-floorplan-bad early
-	@echo "ci: all steps passed"
+# The test command of the README and of CI. Every step runs, except that a
+# failed synthesis or placement stops the steps that need its result.
+CI_STEPS := model-check bench mutants four-state four-state-bad synth layout checks check-floorplan-bad early eqcheck eqcheck-broken-case
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: make $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else echo "ci: step $$step failed"; failed=$$((failed + 1)); \
+	        case $$step in synth|layout) break ;; esac; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf build/flow build/signoff build/model

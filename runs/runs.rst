@@ -1,0 +1,25 @@
+Runs
+====
+
+Each row is a layout run that decided something. Slack is in ps at SS (setup)
+and at SS and FF (hold), as the flow measures it: ideal clocks up to
+placement, then propagated clocks, and extracted wires after routing. No
+sign-off timing has been run yet. Area is standard-cell area without taps,
+fill and decaps.
+
+===  =====================  ==========  =====  =====  ===========  ========  ====  ========  ============================
+run  RTL and flow           stage       WNS    TNS    hold SS/FF   overflow  DRC   area um2  record
+===  =====================  ==========  =====  =====  ===========  ========  ====  ========  ============================
+1    RTL before commit      place       -233   n/a    n/a          n/a       n/a   n/a       ``trial_placement.rst``
+     64da3ab, trial flow    (no repair)
+1a   same                   place       +17.2  0      n/a          n/a       n/a   n/a       ``trial_placement.rst``
+2    e78e2d0                place       +15.0  0      +20.9 / n/a  n/a       n/a   10,734    ``first_route.rst``
+3    e78e2d0 RTL, flow      route       -35.6  -545   +26.6 / +5.9 10 to 12  0     n/a       ``first_route.rst``
+     6e61ffb                                                        edges
+4    same                   eco         +12.2  0      +30.2 / +7.8 as 3      0     25,196    ``first_route.rst``
+===  =====================  ==========  =====  =====  ===========  ========  ====  ========  ============================
+
+Synthesis of the RTL at commit e78e2d0 gave 70,347 cells, of which 13,463 are
+registers, and 22,628 um2 including 12,680 um2 of SRAM. Its own estimate
+missed the clock by 109 ps, with the two-iteration CORDIC stage the worst
+path. Placement repair recovers that, as the table shows.
