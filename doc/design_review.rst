@@ -6,62 +6,96 @@ The reviewers had no part in the plan and worked concrete cases through it by
 reading. A second reading of the plan later added three cases (R2-1 to R2-3).
 Every case below was fixed in the plan or the specification before the unit
 concerned was written. The last column names the bench run (``+test=NAME``)
-or layout run that covers the case. A run marked *open* has not yet shown the
-case to pass, and stands in ``tb/pending`` or ``signoff/pending``.
+or the layout run (numbered as in the run table of ``runs/``) that covers the
+case. Every bench run named here passes. A layout figure marked *flow* is the
+flow's own measurement, which sign-off has not yet judged.
 
-===== ======== ===================================================== ===================================================== ==========================================
-case  severity failing case                                          fix                                                   covered by
-===== ======== ===================================================== ===================================================== ==========================================
-1     high     Branch clock gates that reset closed leave the        Every branch gate is forced open while its domain     ``reset_both`` (four-state, no control
-               registers behind them without an edge in a            is in reset (``enable_q <= reset | need``), and the    output unknown after reset);
-               synchronous reset. Output skids stay unknown, and a   minimum reset length covers those edges.              ``core_reset`` (core reset in mid-traffic,
-               core reset in mid-traffic leaves the gated writer's                                                         then a full frame)
-               chirp count behind the reader's, so the writer
-               stalls.
-2     high     Phasors parked from an old set rotate the first bins  The generator takes the committed set at a frame      ``reconfigure`` (commit between frames and
-               of the next frame with the old phase.                 boundary, phasors carry the set's generation, and a   inside a frame, against the model)
-                                                                     late commit discards and regenerates them with
-                                                                     ``spec_in_tready`` low.
-3     high     One-sided reset leaves the toggle handshake out of    Each side learns of its partner's reset               ``fabric_reset``, ``core_reset``,
-               step: a commit hangs, a stale request loads an old    asynchronously, and both hold toggles and edge        ``reset_sweep`` (each reset alone in every
-               set, or a falling event toggle raises a false         detectors at 0 while either is in reset.              cycle of a commit and of an event crossing)
-               interrupt.
-4     medium   A write in the first hclk cycle after ``hresetn``     The AHB front end takes ``hresetn`` directly and      ``fabric_reset`` (read and write in the
-               rises is dropped but completes OKAY.                  inserts wait states while the rest of the fabric       first cycle after ``hresetn`` rises)
-                                                                     side is in reset.
-5     medium   With M = 2 and ``ks_out_tready`` held low the writer  The writer also waits at a frame start while the      ``short_frames`` (M = 1, 2 and 4 with long
-               starts five frames and overflows the reader's         reader's set queue is full.                           back-pressure)
-               two-entry set queue.
-6     high     At a frame end the writer fills a bank that the       Only in-frame taps enable a bank; the zero comes      ``short_frames`` and ``long_frames``
-               reader still addresses for an out-of-frame tap, so a  from a mask register. The window rule uses running   (M = 4 and M = 128, both signs of c1), with
-               single-port macro is read and written together.       chirp counts with the frame base.                     the assertion in each bank wrapper that no
-                                                                                                                           macro is read and written in one cycle
-7     medium   A frame starts between two configuration writes and   Configuration goes to shadow registers and moves      ``reconfigure`` (frame start between two
-               runs with a mixed set.                                only on a commit; a frame loads a whole set.          shadow writes)
-8     medium   Coefficients registered at K1 meet tap operands       The Booth-encoded coefficients are registered again   ``long_frames`` (outputs at m near 127,
-               registered at K2, so outputs near m = 127 use the     at K2.                                                against the model)
-               next phase.
-9     high     Spectral S2 holds six levels of 3:2 compression       No stage holds more than three levels or one add.     placed timing at SS (``runs/``);
-               (about 860 ps) and keystone K4 fits only in SLVT.     The spectral pass takes 6 cycles and the keystone 8.  ``workload`` latency figures
-10    high     The spectral pass was given 3,120 um2 for about       Keystone pins and logic move to the south end of the  placement density map and layout picture
-               4,000 um2 of cells.                                   west edge; the spectral pass takes the strip from     (``runs/``)
-                                                                     y = 60 um and the area above the west columns.
-11    medium   28 slice columns side by side (37.8 um) do not fit    The slice script places the columns in tiers: the     slice check after routing (open until the
-               the 29 um of usable spine.                            tap band at the stack centre, adder-tree bands above  first routed run)
-                                                                     it.
-12    medium   The early macro clock was sized at SS and falls       The offset is sized at FF (about 45 ps there, 75 ps   hold at FF after routing, and the count of
-               about 15 ps short of the macro hold at FF.            at SS); K0 pays for it.                               hold buffers on macro inputs (open until
-                                                                                                                           the first routed run)
-M     medium   The kit's model of fakeram_256x64 ORs write data      Own models of both macros, behind the same pins,      ``workload`` and ``random`` (windows of
-               into the old word, and fakeram7_128x64 has no model.  named to sign-off.                                    more than 16 chirps)
-R2-1  high     Spectral frame F+1 starts with set A, software        The spectral pass queues the set of each frame for    ``reconfigure`` (commit between spectral
-               commits B before keystone frame F+1 starts, and the   the keystone pass, which takes it at its own frame    frame F+1 and keystone frame F+1)
-               keystone frame uses B: one radar frame, two sets.     start; the spectral frame start waits while the
-                                                                     queue is full.
-R2-2  medium   After a core reset or abort in mid-chirp the pass     After an enable, an abort or a core reset each pass   ``core_reset`` and ``errors`` (reset and
-               takes a mid-chirp beat as bin 0 and stays offset.     accepts and discards beats until one carries          abort in mid-chirp under continuous
-                                                                     ``_tuser``.                                           traffic)
-R2-3  medium   The partner's reset asserts asynchronously into       The partner-reset synchronizer is followed by two     ``reset_sweep`` (each reset at many phases
-               running synchronous logic, so one flop of a pair can  plain flops before any logic uses it, and the toggle  against the other clock); ``crossings`` in
-               clear and the other not, giving a false request.      synchronizers have three flops.                       sign-off (open until the first routed run)
-===== ======== ===================================================== ===================================================== ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 1
+     - high
+     - Branch clock gates that reset closed leave the registers behind them without an edge in a synchronous reset. Output skids stay unknown, and a core reset in mid-traffic leaves the gated writer's chirp count behind the reader's, so the writer stalls.
+     - Every branch gate is forced open while its domain is in reset (``enable_q <= reset | need``), and the minimum reset length covers those edges.
+     - ``reset_both`` (four-state, no control output unknown after reset), ``core_reset`` (core reset in mid-traffic, then a full frame)
+   * - 2
+     - high
+     - Phasors parked from an old set rotate the first bins of the next frame with the old phase.
+     - The generator takes the committed set at a frame boundary, and a late commit discards the parked phasors and generates them again with ``spec_in_tready`` low. The pass tells stale phasors by cutting its store back to the phasors already claimed, not by a generation number.
+     - ``reconfigure`` (commit between frames and inside a frame, against the model)
+   * - 3
+     - high
+     - One-sided reset leaves the toggle handshake out of step: a commit hangs, a stale request loads an old set, or a falling event toggle raises a false interrupt.
+     - Each side learns of its partner's reset asynchronously, and both hold toggles and edge detectors at 0 while either is in reset.
+     - ``fabric_reset``, ``core_reset``, ``reset_sweep`` (each reset alone in every cycle of a commit and of an event crossing)
+   * - 4
+     - medium
+     - A write in the first hclk cycle after ``hresetn`` rises is dropped but completes OKAY.
+     - The AHB front end takes ``hresetn`` directly and inserts wait states while the rest of the fabric side is in reset.
+     - ``fabric_reset`` (read and write in the first cycle after ``hresetn`` rises)
+   * - 5
+     - medium
+     - With M = 2 and ``ks_out_tready`` held low the writer starts five frames and overflows the reader's two-entry set queue.
+     - The writer also waits at a frame start while the reader's set queue is full.
+     - ``short_frames`` (M = 1, 2 and 4 with long back-pressure)
+   * - 6
+     - high
+     - At a frame end the writer fills a bank that the reader still addresses for an out-of-frame tap, so a single-port macro is read and written together.
+     - Only in-frame taps enable a bank, and the zero comes from a mask register. The window rule uses running chirp counts with the frame base.
+     - ``short_frames`` and ``long_frames`` (M = 4 at full rate, M = 128 with both signs of c1), with the assertion in each bank wrapper that no macro is read and written in one cycle
+   * - 7
+     - medium
+     - A frame starts between two configuration writes and runs with a mixed set.
+     - Configuration goes to shadow registers and moves only on a commit, and a frame loads a whole set.
+     - ``reconfigure`` (frame start between two shadow writes)
+   * - 8
+     - medium
+     - Coefficients registered at K1 meet tap operands registered at K2, so outputs near m = 127 use the next phase.
+     - The Booth-encoded coefficients are registered again at K2.
+     - ``long_frames`` (outputs at m near 127, against the model)
+   * - 9
+     - high
+     - Spectral S2 holds six levels of 3:2 compression (about 860 ps) and keystone K4 fits only in SLVT.
+     - No stage holds more than three levels or one add. The spectral pass takes 6 cycles and the keystone pass 8.
+     - placed timing at SS, +15.0 ps in run 2; ``workload`` latency figures (6 and 8)
+   * - 10
+     - high
+     - The spectral pass was given 3,120 um2 for about 4,000 um2 of cells.
+     - Keystone pins and logic move to the south end of the west edge, and the spectral pass takes the strip from y = 60 um and the area above the west columns.
+     - layout picture of run 4 (``doc/layout.png``); no density map is kept yet
+   * - 11
+     - medium
+     - 28 slice columns side by side (37.8 um) do not fit the 29 um of usable spine.
+     - The slice script places the columns in tiers: the tap band at the stack centre and the adder-tree bands above it.
+     - slice check on the routed block of run 4 (3,412 registers pass)
+   * - 12
+     - medium
+     - The early macro clock was sized at SS and falls about 15 ps short of the macro hold at FF.
+     - The offset is sized at FF (about 45 ps there, 75 ps at SS), and K0 pays for it.
+     - run 4: SRAMs clocked 49 ps early at FF, hold at FF +7.8 ps (flow), 3 hold buffers on the 1,476 macro inputs
+   * - M
+     - medium
+     - The kit's model of fakeram_256x64 ORs write data into the old word, and fakeram7_128x64 has no model.
+     - Own models of both macros behind the same pins, named to sign-off.
+     - ``long_frames`` (M = 128, far more than 16 chirps through each bank)
+   * - R2-1
+     - high
+     - Spectral frame F+1 starts with set A, software commits B before keystone frame F+1 starts, and the keystone frame uses B: one radar frame, two sets.
+     - The spectral pass queues the set of each frame for the keystone pass, which takes it at its own frame start. The spectral frame start waits while the queue is full.
+     - ``reconfigure`` (commit between spectral frame F+1 and keystone frame F+1)
+   * - R2-2
+     - medium
+     - After a core reset or an abort in mid-chirp the pass takes a mid-chirp beat as bin 0 and stays offset.
+     - After an enable, an abort or a core reset each pass accepts and discards beats until one carries ``_tuser``.
+     - ``core_reset`` (reset and abort in mid-chirp under continuous traffic, both passes)
+   * - R2-3
+     - medium
+     - The partner's reset asserts asynchronously into running synchronous logic, so one flop of a pair can clear and the other not, giving a false request.
+     - The partner-reset synchronizer is followed by two plain flops before any logic uses it, and the toggle synchronizers have three flops.
+     - ``reset_sweep`` (each reset at 16 phases against the other clock); the ``crossings`` check of sign-off

@@ -202,14 +202,14 @@ word i, sample L, and coefficient h[p][t]::
 h is signed 12-bit (Q1.11), each product is 28 bits and the sum of eight is
 kept at 31 bits. k0 is unsigned, so k runs from -3 to 259 and a position that
 wraps below zero lands near k = 255. A tap contributes zero when k < 0 or
-k > M-1 (outside the frame), or when |k - m| > 5 (outside the window). A tap
+k > M-1 (outside the frame), or when ``|k - m| > 5`` (outside the window). A tap
 outside the window sets the sticky KS_RANGE_ERROR event, whether or not it is
 also outside the frame. A tap that contributes zero enables no bank.
 
 Flow control
 ~~~~~~~~~~~~
 
-With M <= 128 and a fractional bandwidth of at most 2%, |mu - m| <= 1.29, so
+With M <= 128 and a fractional bandwidth of at most 2%, ``|mu - m| <= 1.29``, so
 every tap of output chirp m lies in frame chirps m-5 to m+5. The reader starts
 output chirp m once chirp b + min(m+5, M-1) is completely written. The oldest
 chirp still needed is b + max(m-5, 0), and the writer may write chirp j only

@@ -17,21 +17,21 @@ netlist, from a random start state or from all ones.
 Testbench
 ---------
 
-============================ ==================================================
-file                         contents
-============================ ==================================================
-``tb/windermere_tb.sv``      top module ``windermere_tb``: clocks, resets, the
-                             design, monitors and the runs
-``tb/windermere_scoreboard.sv`` what the bench knows: committed sets, shadow
-                             registers, coefficient table, events and the
-                             expected streams
-``tb/windermere_tb_pkg.sv``  register map, records of frames and events
-``tb/ahb_master.sv``         pipelined AHB-Lite master with a second slave that
-                             inserts wait states, and the response rules
-``tb/stream_source.sv``      AXI4-Stream source with random gaps
-``tb/stream_sink.sv``        AXI4-Stream sink with random or held-low ready, and
-                             the rule that an offered beat never changes
-============================ ==================================================
+================================ ==================================================
+file                             contents
+================================ ==================================================
+``tb/windermere_tb.sv``          top module ``windermere_tb``: clocks, resets, the
+                                 design, monitors and the runs
+``tb/windermere_scoreboard.sv``  what the bench knows: committed sets, shadow
+                                 registers, coefficient table, events and the
+                                 expected streams
+``tb/windermere_tb_pkg.sv``      register map, records of frames and events
+``tb/ahb_master.sv``             pipelined AHB-Lite master with a second slave that
+                                 inserts wait states, and the response rules
+``tb/stream_source.sv``          AXI4-Stream source with random gaps
+``tb/stream_sink.sv``            AXI4-Stream sink with random or held-low ready, and
+                                 the rule that an offered beat never changes
+================================ ==================================================
 
 ``clk`` runs at the period given by ``+period_ns`` (0.709 ns by default) and
 ``hclk`` at 2.5 ns. The two clocks start out of phase, and since 709 ps and
@@ -210,17 +210,17 @@ The workload run prints these lines, which sign-off reads as
 ``bench_NAME``. The run fails when a figure is above the specification's
 limit.
 
-============================ ========================================== =====
-figure                       measured as                                limit
-============================ ========================================== =====
-``spectral_chirp_cycles``    largest gap between the first output beats  256
+============================ ============================================ =====
+figure                       measured as                                  limit
+============================ ============================================ =====
+``spectral_chirp_cycles``    largest gap between the first output beats   256
                              of successive chirps, from the third chirp
-``keystone_chirp_cycles``    the same on ``ks_out``, from the second     256
+``keystone_chirp_cycles``    the same on ``ks_out``, from the second      256
                              output chirp
-``spectral_latency_cycles``  largest number of clk edges from the edge   8
+``spectral_latency_cycles``  largest number of clk edges from the edge    8
                              that accepts a beat to the edge after which
                              its output beat is valid
-``keystone_latency_cycles``  edges from the acceptance of the last beat  12
+``keystone_latency_cycles``  edges from the acceptance of the last beat   12
                              of chirp b+m+5 to the first output beat of
                              chirp m, less 3, largest over chirps with
                              m+5 <= M-1
@@ -230,7 +230,7 @@ figure                       measured as                                limit
 ``idle_start_ns``,           2.1 us after the traffic, both clocks
 ``idle_end_ns``              running, both passes enabled, no stream or
                              AHB traffic
-============================ ========================================== =====
+============================ ============================================ =====
 
 Running
 -------
@@ -238,7 +238,7 @@ Running
 The bench needs the RTL, the macro models in ``rtl/macro_models/``, a model of
 the clock-gate cell ``ICGx1_ASAP7_75t_R``, the reference model and the files
 in ``tb/``, with ``model/windermere_model.sv``, ``tb/windermere_tb_pkg.sv`` and
-``tb/windermere_scoreboard.sv`` ahead of the other bench files. With Verilator::
+``tb/windermere_scoreboard.sv``  ahead of the other bench files. With Verilator::
 
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal \
         --top-module windermere_tb -o windermere_tb \
@@ -276,3 +276,4 @@ Not covered
   minimum are outside the specification and not run.
 * Findings 10 to 12 of the design review concern placement, slicing and hold
   and are covered by the layout checks, not by the bench.
+

@@ -28,15 +28,15 @@ violation.
 Detailed route and repair
 -------------------------
 
-=============================  ==========  ==========
-figure                         route       after ECO
-=============================  ==========  ==========
-WNS at SS (ps)                 -35.6       +12.2
-TNS at SS (ps)                 -545.4      0
-hold at SS / FF (ps)           +26.6/+5.9  +30.2/+7.8
-shift-mode hold SS / FF (ps)   -20.9/-12.6 +17.4/+7.8
-router violations              0           0
-=============================  ==========  ==========
+=============================  =============  ============
+figure                         route          after ECO
+=============================  =============  ============
+WNS at SS (ps)                 -35.6          +12.2
+TNS at SS (ps)                 -545.4         0
+hold at SS / FF (ps)           +26.6 / +5.9   +30.2 / +7.8
+shift-mode hold SS / FF (ps)   -20.9 / -12.6  +17.4 / +7.8
+router violations              0              0
+=============================  =============  ============
 
 The post-route stage (``flow/eco.tcl``) repairs setup and hold with the shift
 mode loaded as well, and runs only where a slack is negative.

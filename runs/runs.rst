@@ -7,17 +7,69 @@ placement, then propagated clocks, and extracted wires after routing. No
 sign-off timing has been run yet. Area is standard-cell area without taps,
 fill and decaps.
 
-===  =====================  ==========  =====  =====  ===========  ========  ====  ========  ============================
-run  RTL and flow           stage       WNS    TNS    hold SS/FF   overflow  DRC   area um2  record
-===  =====================  ==========  =====  =====  ===========  ========  ====  ========  ============================
-1    RTL before commit      place       -233   n/a    n/a          n/a       n/a   n/a       ``trial_placement.rst``
-     64da3ab, trial flow    (no repair)
-1a   same                   place       +17.2  0      n/a          n/a       n/a   n/a       ``trial_placement.rst``
-2    e78e2d0                place       +15.0  0      +20.9 / n/a  n/a       n/a   10,734    ``first_route.rst``
-3    e78e2d0 RTL, flow      route       -35.6  -545   +26.6 / +5.9 10 to 12  0     n/a       ``first_route.rst``
-     6e61ffb                                                        edges
-4    same                   eco         +12.2  0      +30.2 / +7.8 as 3      0     25,196    ``first_route.rst``
-===  =====================  ==========  =====  =====  ===========  ========  ====  ========  ============================
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL and flow
+     - stage
+     - WNS
+     - TNS
+     - hold SS / FF
+     - overflow
+     - DRC
+     - area um2
+     - record
+   * - 1
+     - RTL before commit 64da3ab, trial flow
+     - place, no repair
+     - -233.5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``trial_placement.rst``
+   * - 1a
+     - same
+     - place
+     - +17.2
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``trial_placement.rst``
+   * - 2
+     - RTL e78e2d0
+     - place
+     - +15.0
+     - 0
+     - +20.9 / n/a
+     - n/a
+     - n/a
+     - 10,734
+     - ``first_route.rst``
+   * - 3
+     - RTL e78e2d0, flow 6e61ffb
+     - route
+     - -35.6
+     - -545
+     - +26.6 / +5.9
+     - 10 to 12 edges one track over the reserve
+     - 0
+     - n/a
+     - ``first_route.rst``
+   * - 4
+     - same
+     - eco
+     - +12.2
+     - 0
+     - +30.2 / +7.8
+     - as run 3
+     - 0
+     - 25,196
+     - ``first_route.rst``
 
 Synthesis of the RTL at commit e78e2d0 gave 70,347 cells, of which 13,463 are
 registers, and 22,628 um2 including 12,680 um2 of SRAM. Its own estimate
