@@ -75,13 +75,13 @@ set_max_delay 1959 -ignore_clock_latency -from [get_ports hresetn] -to [get_cloc
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
 
 # Scan ports
-# With scan_en at 0 the chains carry no functional data, so the scan ports have no
-# functional timing. The shift mode times them. The zero input delays, on the clocks of
-# the chains, only mark the inputs as constrained.
+# With scan_en at 0 the chains carry no functional data and nothing outside samples
+# scan_out, so the scan ports get zero delays on the clocks of their chains. The shift
+# mode gives them their budgets.
 set_input_delay -clock clk 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay -clock hclk 0 [get_ports {scan_in[7]}]
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+set_output_delay -clock clk 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay -clock hclk 0 [get_ports {scan_out[7]}]
 
 # Crossings between clk and hclk
 # Every crossing goes through a synchronizer (two flops for levels, three for toggles)

@@ -59,6 +59,12 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 [[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
 name = ["scan_*", "test_mode", "rst_n", "clk", "hclk"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
@@ -85,3 +91,65 @@ reason = "the scan chains are stitched after the first global placement"
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# Crossings between clk and hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_config.request_q", "u_host.u_coef.request_q", "u_host.u_events.seen_q"]
+stages = 3
+gated_by = ["core_reset_q", "u_host.u_fabric_watch.u_resample.stage_q"]
+reason = "commit and coefficient request toggles and event acknowledges into clk, held at 0 while either side is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_config.taken_q", "u_host.u_coef.acknowledge_q", "u_host.u_events.toggle_q"]
+stages = 3
+gated_by = ["u_host.fabric_reset_q", "u_host.u_core_watch.u_resample.stage_q"]
+reason = "commit and coefficient acknowledges and event toggles into hclk, held at 0 while either side is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host.u_events.level_q"]
+gated_by = ["u_host.fabric_reset_q", "u_host.u_core_watch.u_resample.stage_q"]
+reason = "busy levels of both passes, registered in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage_q*", "u_host.u_core_watch.u_reset_sync.stage_q*"]
+modes = ["func"]
+reason = "the core reset asserts at any time: it clears the core's reset synchronizer and the fabric side's partner-reset synchronizer, and two resample flops follow the latter"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_host.u_fabric_watch.u_reset_sync.stage_q*"]
+modes = ["func"]
+reason = "the fabric reset is synchronous to hclk but asserts at any time against clk: it clears the core side's partner-reset synchronizer, and two resample flops follow it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_config.holding_q"]
+reason = "committed set, held until acknowledged and loaded by an enable from the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_coef.write_q", "u_host.u_coef.phase_q", "u_host.u_coef.pair_q", "u_host.u_coef.last_taps_q", "u_host.u_registers.staged_q"]
+reason = "coefficient request, held until acknowledged and loaded by an enable from the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.u_coef.response_refused_q", "u_host.u_coef.response_taps_q"]
+reason = "keystone answer, held until the next request and loaded by an enable from the acknowledge synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "hresetn"]
+reason = "in test_mode the reset synchronizers pass the reset ports straight through to the partner-reset resample flops"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, and so are IDLE and BUSY, so only htrans[1] decides a transfer"
