@@ -78,10 +78,10 @@ set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
 # With scan_en at 0 the chains carry no functional data and nothing outside samples
 # scan_out, so the scan ports get zero delays on the clocks of their chains. The shift
 # mode gives them their budgets.
-set_input_delay -clock clk 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay -clock hclk 0 [get_ports {scan_in[7]}]
-set_output_delay -clock clk 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay -clock hclk 0 [get_ports {scan_out[7]}]
+set_input_delay {*}$core_side 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$fabric_side 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$core_side 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$fabric_side 0 [get_ports {scan_out[7]}]
 
 # Crossings between clk and hclk
 # Every crossing goes through a synchronizer (two flops for levels, three for toggles)

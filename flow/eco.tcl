@@ -24,7 +24,7 @@ if {$misses} {
     # change, and for the sign-off extraction.
     remove_fillers
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 15
     repair_timing -hold -hold_margin 5
 

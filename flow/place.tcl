@@ -4,11 +4,18 @@ open_stage slices
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Port buffers
+# Every switching port gets a buffer of its own, so that the neighbour sees one
+# small load or driver and the port paths are timed through a known cell.
+buffer_ports -inputs -outputs
+
 # The fixed slices stay put; the rest fills in around them at the planned density.
 global_placement -timing_driven -density 0.68
 estimate_parasitics -placement
 
-repair_design
+# The scan enable's tree ended 5% over the slew limit at SE pins after routing,
+# so placement repair keeps a margin on slew and capacitance.
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 estimate_parasitics -placement
 

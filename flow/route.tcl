@@ -18,7 +18,7 @@ report_scenes global_route
 
 # Repair on the global routes
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement
