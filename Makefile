@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci model-check bench mutants early check-floorplan-bad clean
+.PHONY: all ci model-check bench mutants early check-floorplan-bad flow-results flow-results-bad vt-share vt-share-bad clean
 
 all: layout checks early
 
@@ -38,9 +38,24 @@ check-floorplan-bad: $(BUILD_DIR)/place.def
 	grep "FAIL" $(BUILD_DIR)/bad_pin.log
 	grep -q "FAIL ks_in_tdata.5. is on the" $(BUILD_DIR)/bad_pin.log
 
+# Router violations and negative slack of the routed block fail unless pending
+flow-results: $(BUILD_DIR)/eco.odb
+	python3 tests/flow_results.py $(BUILD_DIR)/eco.log $(BUILD_DIR)/route.drc.rpt signoff/pending
+
+# That check must reject a log with a setup miss
+flow-results-bad:
+	if python3 tests/flow_results.py tests/cases/flow_results_negative.log /dev/null signoff/pending; then echo "flow results passed a setup miss"; exit 1; fi
+
+# SLVT share of the routed block, and a hand-written case over the limit
+vt-share: $(BUILD_DIR)/final.def
+	python3 tests/vt_share.py $<
+
+vt-share-bad:
+	if python3 tests/vt_share.py tests/cases/vt_share_over.def; then echo "SLVT check passed a block over the limit"; exit 1; fi
+
 # The test command of the README and of CI. Every step runs, except that a
 # failed synthesis or placement stops the steps that need its result.
-CI_STEPS := model-check bench mutants four-state four-state-bad synth layout checks check-floorplan-bad early eqcheck eqcheck-broken-case
+CI_STEPS := model-check bench mutants four-state four-state-bad synth layout checks check-floorplan-bad early route flow-results flow-results-bad vt-share vt-share-bad eqcheck eqcheck-broken-case
 
 ci:
 	@passed=0; failed=0; \
@@ -48,7 +63,7 @@ ci:
 	    echo "ci: make $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else echo "ci: step $$step failed"; failed=$$((failed + 1)); \
-	        case $$step in synth|layout) break ;; esac; fi; \
+	        case $$step in synth|layout|route) break ;; esac; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
