@@ -70,6 +70,26 @@ fill and decaps.
      - 0
      - 25,196
      - ``first_route.rst``
+   * - 5
+     - RTL 9bc7bb3, flow with port buffers and slew margin
+     - eco
+     - +8.8
+     - 0
+     - +9.7 (worst of both corners)
+     - not kept
+     - 0
+     - n/a
+     - ``signoff_first.rst``
+   * - 6
+     - same, with the scan ports' functional delays from the mean clock arrival
+     - eco
+     - +15.3
+     - 0
+     - +9.9 (worst of both corners)
+     - 7 gcell edges one track over the reserve
+     - 0
+     - 25,293
+     - ``signoff_first.rst``
 
 Synthesis of the RTL at commit e78e2d0 gave 70,347 cells, of which 13,463 are
 registers, and 22,628 um2 including 12,680 um2 of SRAM. Its own estimate
