@@ -85,6 +85,9 @@ AHB-Lite
 The slave supports single 32-bit transfers (``ahb_hsize`` = 2, word aligned).
 Any other size, or an address outside the map, gets a two-cycle ERROR response
 and changes nothing. IDLE and BUSY transfers get an OKAY response with no wait.
+A SEQ transfer is served as a NONSEQ one, since the slave has no burst port.
+``ahb_hrdata`` is loaded on every transfer and is meaningful only in the
+OKAY response of a read.
 ``ahb_hreadyout``, ``ahb_hrdata`` and ``ahb_hresp`` come straight from
 registers, which are loaded at the edge that ends the address phase. A register
 access therefore completes with no wait state. An access that crosses to the
@@ -156,6 +159,12 @@ A read of COEF[p][r] asks the core for taps 2r and 2r+1 of phase p from lane
 0's macros and completes when the data returns. Each tap is returned
 sign-extended to 16 bits (bits 15:12 and 31:28 copy the sign).
 
+A coefficient access that arrives while a commit is pending waits in wait
+states until the commit is acknowledged, so that it reaches the core after the
+set that may disable the keystone pass. The bus is stalled for the whole of a
+coefficient access, so with a single master STATUS.COEF_PENDING is never read
+as 1.
+
 Coefficient access is allowed only while the keystone pass is idle:
 KS_ENABLE clear in the core's active set and no keystone beat in flight. The
 core checks this when the request arrives. If the pass is not idle, the access
@@ -170,8 +179,10 @@ case                                                outcome
 coefficient access while the keystone pass reads    refused by the core: ERROR response, COEF_ACCESS_ERROR set,
                                                     no macro written. Reads and a coefficient write therefore
                                                     never meet on a macro.
-coefficient access while the core is in reset       ERROR response at once, nothing sent
-commit write while the core is in reset             ERROR response, COMMIT_PENDING stays clear
+coefficient access while the core is in reset       ERROR response at once, nothing sent, COEF_ACCESS_ERROR
+                                                    not set (it marks only a refusal by the core)
+commit write while the core is in reset             ERROR response whatever the write data, COMMIT_PENDING
+                                                    stays clear
 shadow write (any shadow register or COMMIT) while  wait states until the commit is acknowledged, then the
 a commit is pending                                 write takes effect; the set in flight is unchanged
 core reset during a pending commit                  the commit is dropped, COMMIT_PENDING clears, CORE_RESET

@@ -313,7 +313,9 @@ Keystone latency
     chirp b + min(m+5, M-1) (skid register, write register, write). The
     testbench therefore measures the cycles from that accepting edge to the
     first output beat of chirp m and subtracts 3, which bounds the latency from
-    above. The limit is 12; the pipeline takes 8.
+    above. It takes chirps with m+5 <= M-1 only, because every later chirp of
+    the frame waits for the same chirp M-1. The limit is 12; the pipeline
+    takes 8.
 
 Chirp cycles
     Cycles between the first output beats of successive chirps of a pass in
