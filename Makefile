@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci model-check bench mutants early check-floorplan-bad flow-results flow-results-bad vt-share vt-share-bad clean
+.PHONY: all ci model-check bench mutants early check-floorplan-bad flow-results flow-results-bad vt-share vt-share-bad signoff clean
 
 all: layout checks early
 
@@ -52,6 +52,10 @@ vt-share: $(BUILD_DIR)/final.def
 
 vt-share-bad:
 	if python3 tests/vt_share.py tests/cases/vt_share_over.def; then echo "SLVT check passed a block over the limit"; exit 1; fi
+
+# Whole sign-off of the routed block, with the project's own checks
+signoff: synth route gds checks vt-share flow-results four-state
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/windermere -j 4
 
 # The test command of the README and of CI. Every step runs, except that a
 # failed synthesis or placement stops the steps that need its result.
