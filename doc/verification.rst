@@ -289,5 +289,6 @@ Mutants and coverage
 
 In the CI run the bench caught 29 of 30 mutants over all modules and 19 of 20
 in control logic, against bars of 26 and 14. The first whole sign-off run
-measured coverage of 90% or more of lines and branches, which that check
-requires.
+measured coverage of 100% of lines (832 of 832) and 99.7% of branches (350 of
+351) against a bar of 90%. The one branch not taken is the test-mode bypass of
+the reset synchronizer, since the bench holds ``test_mode`` at 0.
