@@ -76,12 +76,18 @@ set_false_path -hold -from [get_ports hresetn] -to [get_clocks clk]
 
 # Scan ports
 # With scan_en at 0 the chains carry no functional data and nothing outside samples
-# scan_out, so the scan ports get zero delays on the clocks of their chains. The shift
-# mode gives them their budgets.
-set_input_delay {*}$core_side 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$fabric_side 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$core_side 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$fabric_side 0 [get_ports {scan_out[7]}]
+# scan_out, so the scan ports get a nominal 100 ps outside the block, counted from the
+# mean clock arrival on the clocks of their chains. The shift mode gives them their budgets.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_side -min 0 $core_scan_in
+set_input_delay {*}$core_side -max 100 $core_scan_in
+set_output_delay {*}$core_side -min 0 $core_scan_out
+set_output_delay {*}$core_side -max 100 $core_scan_out
+set_input_delay {*}$fabric_side -min 0 [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric_side -max 100 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric_side -min 0 [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric_side -max 100 [get_ports {scan_out[7]}]
 
 # Crossings between clk and hclk
 # Every crossing goes through a synchronizer (two flops for levels, three for toggles)

@@ -18,6 +18,20 @@ report_scenes global_route
 
 # Repair on the global routes
 global_route -start_incremental
+
+# Scan enable at the branch gates
+# The tree builder moves each bank's gate beside its bank, away from the scan enable's
+# tree, and repair leaves the gates' test pins alone, so four of them ended over the slew
+# limit at SS. Each gate gets a buffer of its own in front of that pin, and repair then
+# sees an ordinary net up to the buffer.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} {
+        continue
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins "[$inst getName]/SE"] \
+        -buffer_name gate_test_enable -net_name gate_test_enable
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 5

@@ -90,6 +90,16 @@ fill and decaps.
      - 0
      - 25,293
      - ``signoff_first.rst``
+   * - 7
+     - RTL 9bc7bb3, flow with a buffer at each branch gate's test pin and 100 ps scan budgets
+     - eco
+     - +3.6
+     - 0
+     - +5.3 (worst of both corners)
+     - 7 gcell edges one track over the reserve
+     - 0
+     - 25,165
+     - ``signoff_second.rst``
 
 Synthesis of the RTL at commit e78e2d0 gave 70,347 cells, of which 13,463 are
 registers, and 22,628 um2 including 12,680 um2 of SRAM. Its own estimate

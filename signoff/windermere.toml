@@ -2,10 +2,13 @@
 include = "signoff/windermere.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$layout/synth/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Modes
 [[mode]]
@@ -61,8 +64,8 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["scan_*", "test_mode", "rst_n", "clk", "hclk"]
@@ -126,6 +129,13 @@ from = ["hresetn"]
 to = ["u_host.u_fabric_watch.u_reset_sync.stage_q*"]
 modes = ["func"]
 reason = "the fabric reset is synchronous to hclk but asserts at any time against clk: it clears the core side's partner-reset synchronizer, and two resample flops follow it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["core_reset_q"]
+modes = ["func"]
+reason = "the reset synchronizer's test-mode bypass: test_mode is 0 in functional mode, so rst_n reaches core_reset_q only through the synchronizer's two flops"
 
 [[crossing]]
 scheme = "qualified"

@@ -15,40 +15,46 @@ The picture is the routed block of run 4 (`make -f tools/tools.mk image`, scaled
 down): the four bank columns with the spine between the inner two, the coefficient
 macros above the inner columns, and the spectral pass over the west columns.
 
-**The block is not signed off.** No whole `signoff` run has been made yet. The
-figures below come from the project's own runs named in the last column.
+**The block is not signed off.** The last whole `signoff` run (on run 6) passed 25
+checks and failed three (crossings, electrical, sdc). Their causes are mended in
+run 7, which a partial run has judged, but no whole run has passed yet. The open items
+stand in `signoff/pending`.
 
 ## Targets and results
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS, 5% OCV | slack >= 0 | +12.2 ps, TNS 0 (flow, extracted wires) | run 4 |
-| hold at SS and FF | slack >= 0 | +30.2 ps and +7.8 ps (flow) | run 4 |
-| SLVT share of cells | at most 28% | 10.5% (flow count) | run 4 |
+| setup at SS, 5% OCV | slack >= 0 | +20.4 ps (sign-off, all modes and corners) | whole run on run 6 |
+| hold at SS and FF | slack >= 0 | +9.5 ps (sign-off, worst of all) | whole run on run 6 |
+| SLVT share of cells | at most 28% | 11.3% (own script `tests/vt_share.py`) | run 7 |
 | standard-cell idle power over full load | at most 15% | not measured | |
-| static IR drop per rail | at most 3% | not measured | |
+| static IR drop per rail | at most 3% | 1.92% VDD, 1.85% VSS (sign-off) | whole run on run 6 |
 | spectral latency | at most 8 cycles | 6 | bench `workload` |
 | keystone latency | at most 12 cycles | 8 | bench `workload` |
 | cycles per 512-sample chirp, each pass | at most 256 | 256 and 256 | bench `workload` |
 | slice registers within one site, one column per slice | all | 3,412 registers pass after placement and on the routed block | run 4 |
-| cells | about 85,000 | 70,347 synthesized, 83,229 after layout | run 2, run 4 |
-| utilization | 62% at the floorplan | 62.0% at the floorplan, 64.8% routed | run 4 |
+| cells | about 85,000 | 70,347 synthesized, 82,340 after layout | run 7 |
+| utilization | 62% at the floorplan | 62.0% at the floorplan, 65.5% routed | run 7 |
 
-Runs are listed in [runs/runs.rst](runs/runs.rst). The figures come from commit
-e78e2d0 for the RTL and 6e61ffb for the flow. Die 164.65 x 244.89 um, core
-160.33 x 240.57 um.
+Other sign-off figures of the whole run on run 6: 148.99 mW on the workload's
+full-load window at TT, DRC clean against the kit's deck beyond a stock block's
+markers, LVS clean, coverage 100% of lines and 99.7% of branches, mutants 29 of 30
+and 19 of 20 caught. Runs are listed in [runs/runs.rst](runs/runs.rst). The RTL
+of all of them is commit 9bc7bb3 or its functional equal e78e2d0. Die 164.65 x
+244.89 um, core 160.33 x 240.57 um.
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model, the whole RTL at full
 size, the testbench (eleven runs, all passing), the constraints for both modes,
-synthesis, and the layout from floorplan through routing to GDS with zero router
-violations. The equivalence check proves the synthesized netlist equal to the RTL.
+synthesis, and the layout from floorplan through scan stitching, clock trees and
+routing to GDS with zero router violations. Equivalence, the RTL comparison,
+gate-level simulation, LVS, DRC, IR drop, slack, clocks and coverage pass in sign-off.
 
-Open: a whole sign-off run, coverage, the idle-power and IR-drop measurements, the
-scan shift simulation, equivalence of the routed netlist, and the gcell overflow of
-run 3 (one track over the 10% reserve on about ten edges). Open items stand in
-`tb/pending` and `signoff/pending`.
+Open: a whole sign-off run that passes every check (three failed on run 6 and are
+mended in run 7), the idle-power ratio, the scan shift simulation through every
+chain, and the gcell overflow of one track over the 10% reserve on seven edges. The
+RTL is not yet declared frozen.
 
 ## Building and testing
 
@@ -65,8 +71,9 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's self-check, the sign-off groups `lock`, `design`, `bench` and
 `mutants`, the four-state run, synthesis, the layout through placement, the
 floorplan, scan and slice checks, the early sign-off run on the placed block, and
-the equivalence check, with the failing cases of the project's own checks. The
-layout to GDS is `make -f tools/tools.mk route gds`. Build results go to `build/`.
+the routing with its slack, router-violation and SLVT checks, and the equivalence
+check, with the failing cases of the project's own checks. `make signoff` rebuilds
+the block to GDS and runs the whole sign-off. Build results go to `build/`.
 
 ## Documents
 
