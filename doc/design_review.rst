@@ -98,4 +98,4 @@ flow's own measurement, which sign-off has not yet judged.
      - medium
      - The partner's reset asserts asynchronously into running synchronous logic, so one flop of a pair can clear and the other not, giving a false request.
      - The partner-reset synchronizer is followed by two plain flops before any logic uses it, and the toggle synchronizers have three flops.
-     - ``reset_sweep`` (each reset at 16 phases against the other clock); the ``crossings`` check of sign-off
+     - ``reset_sweep`` (each reset at 16 phases against the other clock); the ``crossings`` check of sign-off, which passes on run 7 in a partial run
