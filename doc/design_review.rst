@@ -73,7 +73,7 @@ flow's own measurement, which sign-off has not yet judged.
      - medium
      - 28 slice columns side by side (37.8 um) do not fit the 29 um of usable spine.
      - The slice script places the columns in tiers: the tap band at the stack centre and the adder-tree bands above it.
-     - slice check on the routed block of run 4 (3,412 registers pass)
+     - slice check after placement (3,412 registers in 94 columns pass); the routed runs 2 to 7 missed the tap band, whose register names had changed, so the check after routing is still open
    * - 12
      - medium
      - The early macro clock was sized at SS and falls about 15 ps short of the macro hold at FF.

@@ -9,10 +9,8 @@ set coef_macro_regexp {^u_keystone\.g_coef\[(\d+)\]\.g_half\[(\d+)\]\.u_coef\.u_
 # Bank read registers: bank k, bit
 set read_register_regexp {^u_keystone\.g_bank\[(\d+)\]\.u_window\.read_q\[(\d+)\]}
 
-# Tap operand registers: one flat index over lane, tap and sample bit
-set tap_register_regexp {^u_keystone\.u_crossbar\.tap_q\[(\d+)\]}
-set tap_bits 32
-set taps_per_lane 8
+# Tap operand registers: lane, tap, sample bit
+set tap_register_regexp {^u_keystone\.u_crossbar\.tap_q\[(\d+)\]\[(\d+)\]\[(\d+)\]}
 
 # Adder-tree registers: lane, word, bit
 set tree_register_regexp {^u_keystone\.g_lane\[(\d+)\]\.u_lane\.(tree_k\d+_q)\[(\d+)\]}

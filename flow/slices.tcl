@@ -29,10 +29,8 @@ foreach inst [$block getInsts] {
     set name [plain_name $inst]
     if {[regexp $read_register_regexp $name -> bank bit]} {
         dict set read_slices $bank $bit $inst
-    } elseif {[regexp $tap_register_regexp $name -> index]} {
-        set lane [expr {$index / ($tap_bits * $taps_per_lane)}]
-        set tap [expr {($index / $tap_bits) % $taps_per_lane}]
-        dict set tap_slices $lane $tap [expr {$index % $tap_bits}] $inst
+    } elseif {[regexp $tap_register_regexp $name -> lane tap bit]} {
+        dict set tap_slices $lane $tap $bit $inst
     } elseif {[regexp $tree_register_regexp $name -> lane word bit]} {
         set slice [format "%s.%02d" $word [expr {$bit / $slice_bits}]]
         dict set tree_slices $lane $slice [expr {$bit % $slice_bits}] $inst

@@ -105,3 +105,12 @@ Synthesis of the RTL at commit e78e2d0 gave 70,347 cells, of which 13,463 are
 registers, and 22,628 um2 including 12,680 um2 of SRAM. Its own estimate
 missed the clock by 109 ps, with the two-iteration CORDIC stage the worst
 path. Placement repair recovers that, as the table shows.
+
+The tap crossbar's operand registers changed from one flat vector to an array
+of lane, tap and bit before run 2, and the slice script's name pattern still
+expected the flat form. Runs 2 to 7 therefore placed the bank read and
+adder-tree columns (2,902 registers in 79 columns) but not the tap band, and
+their slice checks passed on those alone. With the pattern mended the script
+places 3,412 registers in 94 columns, the check passes, and placement reads
++16.4 ps at SS. No routed run has this placement yet.
+

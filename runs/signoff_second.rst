@@ -46,6 +46,14 @@ judged run 7::
 
     PASS  structure    7 of 7 items passed
     PASS  crossings    12 of 12 items passed
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst gate_test_enable19107/A 0.3608 ns (at most 0.32)
+    PASS  slack        42 of 42 items passed
+    PASS  routing      6 of 6 items passed
 
-The remaining groups of that partial run and a whole run on run 7 were not
-finished in this session.
+The slew misses moved from the gates' SE pins to the inputs of the new
+buffers: the long wire from the scan enable's tree is still there. Repair
+leaves these nets alone because ``scan_en`` is a constant under case analysis
+in both modes, while sign-off still checks their slew. The next step is to
+repair the scan enable's nets with the case analysis lifted. The sdc group of
+this partial run and a whole run on run 7 were not finished in this session.

@@ -16,9 +16,9 @@ down): the four bank columns with the spine between the inner two, the coefficie
 macros above the inner columns, and the spectral pass over the west columns.
 
 **The block is not signed off.** The last whole `signoff` run (on run 6) passed 25
-checks and failed three (crossings, electrical, sdc). Their causes are mended in
-run 7, which a partial run has judged, but no whole run has passed yet. The open items
-stand in `signoff/pending`.
+checks and failed three (crossings, electrical, sdc). A partial run on run 7 passes
+crossings, slack and routing, but electrical still finds two scan-enable nets over the
+slew limit, and no whole run has passed yet. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ stand in `signoff/pending`.
 | spectral latency | at most 8 cycles | 6 | bench `workload` |
 | keystone latency | at most 12 cycles | 8 | bench `workload` |
 | cycles per 512-sample chirp, each pass | at most 256 | 256 and 256 | bench `workload` |
-| slice registers within one site, one column per slice | all | 3,412 registers pass after placement and on the routed block | run 4 |
+| slice registers within one site, one column per slice | all | 3,412 registers in 94 columns pass after placement (commit of this README); the routed runs 2 to 7 placed only the bank and adder-tree columns (2,902 registers), because the tap registers' names had changed | placement check |
 | cells | about 85,000 | 70,347 synthesized, 82,340 after layout | run 7 |
 | utilization | 62% at the floorplan | 62.0% at the floorplan, 65.5% routed | run 7 |
 
@@ -51,8 +51,8 @@ synthesis, and the layout from floorplan through scan stitching, clock trees and
 routing to GDS with zero router violations. Equivalence, the RTL comparison,
 gate-level simulation, LVS, DRC, IR drop, slack, clocks and coverage pass in sign-off.
 
-Open: a whole sign-off run that passes every check (three failed on run 6 and are
-mended in run 7), the idle-power ratio, the scan shift simulation through every
+Open: a whole sign-off run that passes every check (three failed on run 6, one of
+them still fails on run 7), the idle-power ratio, the scan shift simulation through every
 chain, and the gcell overflow of one track over the 10% reserve on seven edges. The
 RTL is not yet declared frozen.
 
