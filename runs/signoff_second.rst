@@ -50,10 +50,12 @@ judged run 7::
             fail slew/func/SS: 2 pins over; worst gate_test_enable19107/A 0.3608 ns (at most 0.32)
     PASS  slack        42 of 42 items passed
     PASS  routing      6 of 6 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  sdc          21 of 21 items passed
 
 The slew misses moved from the gates' SE pins to the inputs of the new
 buffers: the long wire from the scan enable's tree is still there. Repair
 leaves these nets alone because ``scan_en`` is a constant under case analysis
 in both modes, while sign-off still checks their slew. The next step is to
-repair the scan enable's nets with the case analysis lifted. The sdc group of
-this partial run and a whole run on run 7 were not finished in this session.
+repair the scan enable's nets with the case analysis lifted. A whole run on
+run 7 was not made in this session.

@@ -17,8 +17,8 @@ macros above the inner columns, and the spectral pass over the west columns.
 
 **The block is not signed off.** The last whole `signoff` run (on run 6) passed 25
 checks and failed three (crossings, electrical, sdc). A partial run on run 7 passes
-crossings, slack and routing, but electrical still finds two scan-enable nets over the
-slew limit, and no whole run has passed yet. The open items stand in `signoff/pending`.
+crossings, sdc, slack, clocks and routing, but electrical still finds two scan-enable
+nets over the slew limit, and no whole run has passed yet. The open items stand in `signoff/pending`.
 
 ## Targets and results
 
