@@ -114,3 +114,11 @@ their slice checks passed on those alone. With the pattern mended the script
 places 3,412 registers in 94 columns, the check passes, and placement reads
 +16.4 ps at SS. No routed run has this placement yet.
 
+Run 8 routed that placement in a clean checkout (the CI flow): setup -59.2 ps
+(TNS -1,124 ps) after global-route repair and -32.0 ps (TNS -101 ps) after
+the post-route stage, hold +10.4 ps, no router violation. The worst path runs
+from ``u_keystone.u_crossbar.tap_q[0][4][2]`` into
+``u_keystone.g_lane[0].u_lane.tree_k3_q[32]``: with the tap band fixed at the
+stack centre, the K3 logic sits farther from its operands. This miss stands
+in ``signoff/pending`` as ``flow_setup``.
+

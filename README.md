@@ -24,7 +24,7 @@ nets over the slew limit, and no whole run has passed yet. The open items stand 
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS, 5% OCV | slack >= 0 | +20.4 ps (sign-off, all modes and corners) | whole run on run 6 |
+| setup at SS, 5% OCV | slack >= 0 | +20.4 ps (sign-off) on run 6; -32.0 ps (flow) on run 8, the first with the tap band placed | whole run on run 6; run 8 |
 | hold at SS and FF | slack >= 0 | +9.5 ps (sign-off, worst of all) | whole run on run 6 |
 | SLVT share of cells | at most 28% | 11.3% (own script `tests/vt_share.py`) | run 7 |
 | standard-cell idle power over full load | at most 15% | not measured | |
