@@ -51,8 +51,9 @@ synthesis, and the layout from floorplan through scan stitching, clock trees and
 routing to GDS with zero router violations. Equivalence, the RTL comparison,
 gate-level simulation, LVS, DRC, IR drop, slack, clocks and coverage pass in sign-off.
 
-Open: a whole sign-off run that passes every check (three failed on run 6, one of
-them still fails on run 7), the idle-power ratio, the scan shift simulation through every
+Open: setup at SS once the tap band is placed (-32.0 ps on run 8, the first routed
+run with every slice column), a whole sign-off run that passes every check (three
+failed on run 6, one of them still fails on run 7), the idle-power ratio, the scan shift simulation through every
 chain, and the gcell overflow of one track over the 10% reserve on seven edges. The
 RTL is not yet declared frozen.
 
