@@ -4,6 +4,7 @@
 include tools/tools.mk
 include tools/eqcheck.mk
 include tools/simulation.mk
+include tools/scan_shift.mk
 
 CONFIG := signoff/windermere.toml
 SIGNOFF ?= signoff
@@ -54,22 +55,22 @@ vt-share-bad:
 	if python3 tests/vt_share.py tests/cases/vt_share_over.def; then echo "SLVT check passed a block over the limit"; exit 1; fi
 
 # Whole sign-off of the routed block, with the project's own checks
-signoff: synth route gds checks vt-share flow-results four-state
+signoff: synth route gds checks vt-share flow-results four-state scan-shift views
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/windermere -j 4
 
 # The test command of the README and of CI. Every step runs, except that a
 # failed synthesis or placement stops the steps that need its result.
-CI_STEPS := model-check bench mutants four-state four-state-bad synth layout checks check-floorplan-bad early route flow-results flow-results-bad vt-share vt-share-bad eqcheck eqcheck-broken-case
+CI_STEPS := model-check bench mutants four-state four-state-bad synth layout checks check-floorplan-bad early route flow-results flow-results-bad vt-share vt-share-bad scan-shift scan-shift-bad eqcheck eqcheck-broken-case
 
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 	    echo "ci: make $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else echo "ci: step $$step failed"; failed=$$((failed + 1)); \
+	    else echo "ci: step $$step failed"; failed=$$((failed + 1)); failures="$$failures $$step"; \
 	        case $$step in synth|layout|route) break ;; esac; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed$${failures:+:$$failures}"; \
 	test $$failed -eq 0
 
 clean:

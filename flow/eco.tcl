@@ -24,7 +24,7 @@ if {$misses} {
     # change, and for the sign-off extraction.
     remove_fillers
     global_route -start_incremental
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design_free_test -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 15
     repair_timing -hold -hold_margin 5
 
@@ -55,6 +55,16 @@ if {$misses} {
 
 save_stage eco
 write_def $build_dir/final.def
+
+# Post-route netlist, without the cells that have no function
+set physical_masters {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+        dict set physical_masters $master 1
+    }
+}
+write_verilog -remove_cells [dict keys $physical_masters] $build_dir/final.v
 
 read_extraction eco
 report_scenes eco

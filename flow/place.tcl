@@ -15,7 +15,7 @@ estimate_parasitics -placement
 
 # The scan enable's tree ended 5% over the slew limit at SE pins after routing,
 # so placement repair keeps a margin on slew and capacitance.
-repair_design -slew_margin 20 -cap_margin 20
+repair_design_free_test -slew_margin 20 -cap_margin 20
 detailed_placement
 estimate_parasitics -placement
 

@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
         -buffer_name gate_test_enable -net_name gate_test_enable
 }
 
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_free_test -slew_margin 10 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement

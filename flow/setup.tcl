@@ -83,6 +83,17 @@ proc open_stage {name {corners slow}} {
     source $::platform_dir/setRC.tcl
 }
 
+# Electrical repair with the test inputs free
+# Both modes hold scan_en and test_mode by case analysis, and repair passes constant nets by,
+# so their trees were left over the slew limit. They switch in test, so repair sees them
+# free and the case analysis of the functional mode comes back afterwards.
+proc repair_design_free_test {args} {
+    set test_ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_ports
+    repair_design {*}$args
+    set_case_analysis 0 $test_ports
+}
+
 proc save_stage {name} {
     write_db $::build_dir/$name.odb
 }
