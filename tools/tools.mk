@@ -87,3 +87,17 @@ check-scan-bad: $(BUILD_DIR)/scan_stitch.odb
 	if cd $(ROOT_DIR) && CHECK_INPUT=$(BUILD_DIR)/bad_scan.def $(LAYOUT) $(LAYOUT_FLAGS) $(FLOW)/check_floorplan.tcl >> $(BUILD_DIR)/bad_scan.log 2>&1; then echo "scan check passed a bad input"; exit 1; fi
 	grep -q "FAIL chain 0: .* is clocked by 'hclk'" $(BUILD_DIR)/bad_scan.log
 	grep -c "^FAIL" $(BUILD_DIR)/bad_scan.log
+
+# Hand-off views: GDS, abstract LEF, Liberty at SS and FF (one session a corner), the
+# post-route netlist, SPEF and the constraints
+VIEWS_DIR := $(ROOT_DIR)/build/views
+.PHONY: views
+views: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/final.gds $(FLOW)/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	for corner in SS FF; do \
+	    cd $(ROOT_DIR) && VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT) $(LAYOUT_FLAGS) -log $(VIEWS_DIR)/views_$$corner.log $(FLOW)/views.tcl > /dev/null || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(VIEWS_DIR)/
+	cp $(BUILD_DIR)/eco.spef $(VIEWS_DIR)/windermere.spef
+	cp $(ROOT_DIR)/constraints/windermere_func.sdc $(ROOT_DIR)/constraints/windermere_shift.sdc $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
