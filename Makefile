@@ -5,13 +5,14 @@ include tools/tools.mk
 include tools/eqcheck.mk
 include tools/simulation.mk
 include tools/scan_shift.mk
+include tools/power.mk
 
 CONFIG := signoff/windermere.toml
 SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci model-check bench mutants early check-floorplan-bad flow-results flow-results-bad vt-share vt-share-bad signoff clean
+.PHONY: all ci model-check bench mutants coverage early check-floorplan-bad flow-results flow-results-bad vt-share vt-share-bad signoff clean
 
 all: layout checks early
 
@@ -27,6 +28,10 @@ bench:
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants -j $(SIGNOFF_CORES)
+
+# Line and branch coverage of the bench, from RTL freeze on
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage -j $(SIGNOFF_CORES)
 
 # Constraints and taps on the placed block
 early: $(BUILD_DIR)/place.def
@@ -45,7 +50,7 @@ flow-results: $(BUILD_DIR)/eco.odb
 
 # That check must reject a log with a setup miss
 flow-results-bad:
-	if python3 tests/flow_results.py tests/cases/flow_results_negative.log /dev/null signoff/pending; then echo "flow results passed a setup miss"; exit 1; fi
+	if python3 tests/flow_results.py tests/cases/flow_results_negative.log /dev/null /dev/null; then echo "flow results passed a setup miss"; exit 1; fi
 
 # SLVT share of the routed block, and a hand-written case over the limit
 vt-share: $(BUILD_DIR)/final.def
@@ -55,12 +60,12 @@ vt-share-bad:
 	if python3 tests/vt_share.py tests/cases/vt_share_over.def; then echo "SLVT check passed a block over the limit"; exit 1; fi
 
 # Whole sign-off of the routed block, with the project's own checks
-signoff: synth route gds checks vt-share flow-results four-state scan-shift views
+signoff: synth route gds checks vt-share flow-results four-state scan-shift idle-ratio views
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/windermere -j 4
 
 # The test command of the README and of CI. Every step runs, except that a
 # failed synthesis or placement stops the steps that need its result.
-CI_STEPS := model-check bench mutants four-state four-state-bad synth layout checks check-floorplan-bad early route flow-results flow-results-bad vt-share vt-share-bad scan-shift scan-shift-bad eqcheck eqcheck-broken-case
+CI_STEPS := model-check bench mutants coverage four-state four-state-bad synth layout checks check-floorplan-bad early route flow-results flow-results-bad vt-share vt-share-bad scan-shift scan-shift-bad idle-ratio idle-ratio-bad eqcheck eqcheck-broken-case
 
 ci:
 	@passed=0; failed=0; failures=""; \

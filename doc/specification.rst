@@ -322,9 +322,11 @@ Chirp cycles
     steady state, with both streams at full rate and N = 512. The limit is 256.
 
 Idle
-    Configured and enabled, both clocks running, no stream traffic. Only the
-    input skids, the clock-gate enable registers, the synchronizers and the AHB
-    front end are clocked. The phasor FIFOs fill after each commit and then
+    Configured and enabled, both clocks running, no stream traffic. Every
+    branch gate is closed, so only the ungated part of clk (about 1,700 flops:
+    the stream skids, the pass controllers and their queues, the core side of
+    the crossings, the gate enable registers and the synchronizers) and the
+    hclk domain are clocked. The phasor FIFOs fill after each commit and then
     stop.
 
 Clocking
