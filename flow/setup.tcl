@@ -62,9 +62,10 @@ proc read_physical_libraries {} {
     read_lef $lef/fakeram7_128x64.lef
 }
 
-# Cells kept out of repair: flops without a scan twin, latches, scan flops (the swap puts
-# them in), clock gates beyond the instantiated ones, and the small xp cells that crowd
-# the pins.
+# Cells kept out of repair: flops without a scan twin, latches, scan flops other than
+# LVT, clock gates beyond the instantiated ones, and the small xp cells that crowd the
+# pins. Repair may size the LVT scan flops, since a tap operand flop at x1 took 150 ps to
+# drive its wire into the lane.
 proc open_stage {name {corners slow}} {
     read_db $::build_dir/$name.odb
     if {$corners eq "both"} {
@@ -76,7 +77,7 @@ proc open_stage {name {corners slow}} {
     }
     set_dont_use {
         DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_*
-        SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+        SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
         DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
     }
     read_sdc {*}$mode $::sdc_file

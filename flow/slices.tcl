@@ -158,8 +158,9 @@ dict for {lane taps} $tap_slices {
 
 # Adder-tree bands
 # Each lane's tree words fill its half of the band above in name order, eight to a band,
-# with four rows between bands for the logic of the next stage.
-set band_gap 4
+# with ten rows between bands for the logic of the next stage. With four rows the K3
+# logic found no room near its registers and the tap paths missed by 60 ps after routing.
+set band_gap 10
 set next_y [expr {$band_y + ($band_rows + $band_gap) * $row}]
 set lane_words {}
 dict for {lane words} $tree_slices {
