@@ -280,9 +280,32 @@ Not covered
 * Clock gating. The bench cannot tell a closed branch gate from an open one,
   so a gate enable stuck at 1 changes only power. Two of the mutants drawn in
   the CI run were of this kind (a window bank's gate enable stuck at 1) and
-  survived. No better test at the ports can catch them, and the idle-power
-  measurement is the check that would.
-* The scan shift simulation through every chain is not written yet.
+  survived. No better test at the ports can catch them. The idle-ratio run
+  (``make idle-ratio``) prints how many of the 25 branch gates stay closed in
+  the idle window, but it fails only on the ratio, and one bank gate stuck open
+  would add about 0.3 mW (an estimate, not run), which still passes. So these
+  mutants stay uncaught, and the count of closed gates is read by hand.
+
+Scan shift and idle power
+-------------------------
+
+``make scan-shift`` runs the post-route netlist in test mode at 100 MHz on both
+clocks and shifts 32 zeros, 32 ones and 2,048 pseudo-random bits through each of
+the eight chains. Each chain's length must equal its count in the chain table,
+and its data must come out with the polarity that the trace of its flops and
+inverters gives. The run has no delays, so it checks the wiring of the chains
+and not their timing, which the shift mode's sign-off timing covers. The SRAM
+models' assertions on unknown inputs are off in this run, because shifted data
+reaches the macro enables and addresses. ``make scan-shift-bad`` swaps the scan
+inputs of two neighbouring flops of chain 3 and must see that chain one flop
+short.
+
+``make idle-ratio`` runs the workload on the post-route netlist and counts
+toggles in the full-load and idle windows, then reports standard-cell power at
+TT on the routed database for each (macros apart) and fails over 15%. The run
+has no delays, so glitch power is left out of both windows.
+``make idle-ratio-bad`` feeds it a pair of hand-written reports over the limit,
+one without its annotation section and one with few pins annotated.
 
 Mutants and coverage
 --------------------

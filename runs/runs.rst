@@ -100,6 +100,36 @@ fill and decaps.
      - 0
      - 25,165
      - ``signoff_second.rst``
+   * - 8
+     - RTL 9bc7bb3, flow dff492f, every slice column placed (CI flow)
+     - eco
+     - -32.0
+     - -101.2
+     - +10.4 (worst of both corners)
+     - not kept
+     - 0
+     - n/a
+     - ``tap_band.rst``
+   * - 10
+     - RTL 9bc7bb3, flow 0f74cd7 (repair with the test inputs free)
+     - eco
+     - +14.9
+     - 0
+     - +10.3 (worst of both corners)
+     - 1 gcell edge one track over the reserve
+     - 0
+     - 25,251
+     - ``tap_band.rst``
+   * - 11
+     - RTL 9bc7bb3, flow e0fde6e (ten rows between tree bands, LVT scan flops sized)
+     - eco
+     - +15.1
+     - 0
+     - +9.9 (worst of both corners)
+     - 102 gcell edges one track over the reserve, none over capacity
+     - 0
+     - 25,148
+     - ``tap_band.rst``, ``signoff_third.rst``
 
 Synthesis of the RTL at commit e78e2d0 gave 70,347 cells, of which 13,463 are
 registers, and 22,628 um2 including 12,680 um2 of SRAM. Its own estimate
@@ -120,5 +150,6 @@ the post-route stage, hold +10.4 ps, no router violation. The worst path runs
 from ``u_keystone.u_crossbar.tap_q[0][4][2]`` into
 ``u_keystone.g_lane[0].u_lane.tree_k3_q[32]``: with the tap band fixed at the
 stack centre, the K3 logic sits farther from its operands. This miss stands
-in ``signoff/pending`` as ``flow_setup``.
+in ``signoff/pending`` as ``flow_setup`` until run 11, whose record is
+``tap_band.rst``.
 
