@@ -90,12 +90,37 @@ proc serpentine {insts} {
 }
 
 # Chains
-# The clk flops are cut into seven runs of equal length along the serpentine. A cut may
-# fall inside a slice column, whose two parts then stay in bit order on both chains.
+# The clk flops are cut into seven runs of equal length along the serpentine. The
+# serpentine is taken as a ring and turned until no cut falls inside a slice column, so
+# that a chain can end on a flop of its own choosing (below) without parting a slice.
+proc slice_name {inst} {
+    set name [plain_name $inst]
+    expr {[dict exists $::slice_of $name] ? [dict get $::slice_of $name] : ""}
+}
 set chains {}
 dict for {clock count} $chains_on {
     set order [serpentine [dict get $flops $clock]]
     set length [llength $order]
+    set turn 0
+    while {$count > 1} {
+        set clean 1
+        for {set part 0} {$part < $count} {incr part} {
+            set cut [expr {($part * $length / $count + $turn) % $length}]
+            set before [slice_name [lindex $order [expr {($cut + $length - 1) % $length}]]]
+            if {$before ne "" && $before eq [slice_name [lindex $order $cut]]} {
+                set clean 0
+                break
+            }
+        }
+        if {$clean} {
+            break
+        }
+        if {[incr turn] == $length} {
+            error "scan_stitch: every cut of the $clock flops parts a slice column"
+        }
+    }
+    set order [concat [lrange $order $turn end] [lrange $order 0 [expr {$turn - 1}]]]
+    puts "scan_stitch: the $clock serpentine is turned by $turn flops"
     for {set part 0} {$part < $count} {incr part} {
         set first [expr {$part * $length / $count}]
         set last [expr {($part + 1) * $length / $count - 1}]
@@ -123,11 +148,11 @@ foreach chain $chains {
     incr index
 }
 
-# Port buffers
-# The RTL ties scan_out low through one buffer a bit. Each buffer now takes the last
-# flop's QN, and the tie cell goes once nothing else uses it. Each scan_in gets a buffer
-# of its own beside its pin.
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+# Chain ends
+# The first and last flops of a chain are port registers for scan_in and scan_out, and
+# sign-off holds port registers to 30 ps of the mean clock arrival. A bank's branch
+# arrives about 40 ps late at SS, so each chain starts and ends on the nearest flop of the
+# ungated root branch that is not part of a slice column.
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -136,6 +161,66 @@ proc net_driver {net} {
     }
     return ""
 }
+proc ungated {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {![llength [$net getBTerms]]} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 1
+}
+proc chain_end_candidate {inst} {
+    expr {![dict exists $::slice_of [plain_name $inst]] && [ungated $inst]}
+}
+proc nearest_candidate {members target skip} {
+    set best ""
+    set best_distance ""
+    set point [centre $target]
+    foreach inst $members {
+        if {$inst eq $skip || ![chain_end_candidate $inst]} {
+            continue
+        }
+        set length [distance $point [centre $inst]]
+        if {$best eq "" || $length < $best_distance} {
+            set best $inst
+            set best_distance $length
+        }
+    }
+    if {$best eq ""} {
+        error "scan_stitch: no ungated flop to end a chain on"
+    }
+    return $best
+}
+set ends_moved 0
+set chains $stitched
+set stitched {}
+foreach chain $chains {
+    lassign $chain clock members
+    set last [lindex $members end]
+    if {![chain_end_candidate $last]} {
+        set last [nearest_candidate $members $last ""]
+        set members [lsearch -all -inline -not -exact $members $last]
+        lappend members $last
+        incr ends_moved
+    }
+    set first [lindex $members 0]
+    if {![chain_end_candidate $first]} {
+        set first [nearest_candidate $members $first $last]
+        set members [linsert [lsearch -all -inline -not -exact $members $first] 0 $first]
+        incr ends_moved
+    }
+    lappend stitched [list $clock $members]
+}
+puts "scan_stitch: $ends_moved chain ends moved onto the root branch"
+
+# Port buffers
+# The RTL ties scan_out low through one buffer a bit. Each buffer now takes the last
+# flop's QN, and the tie cell goes once nothing else uses it. Each scan_in gets a buffer
+# of its own beside its pin.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 proc place_near {inst point} {
     lassign $point x y
     set core [[ord::get_db_block] getCoreArea]
