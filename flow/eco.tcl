@@ -12,7 +12,45 @@ read_shift_mode
 read_extraction route
 report_scenes eco_start
 
-set misses 0
+# Port buffers
+# Repair may take out a port's buffer (placement repair removed the one on ks_in_tvalid in
+# run 12), so every switching port gets one back here. scan_en and test_mode are held
+# constant in both modes, and repair builds scan_en's tree.
+proc unbuffered_ports {} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        set net [$bterm getNet]
+        if {$name in {clk hclk scan_en test_mode} || [$net isSpecial]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set input [expr {[$bterm getIoType] eq "INPUT"}]
+            if {$input == [$iterm isInputSignal]
+                && ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                lappend ports $name
+                break
+            }
+        }
+    }
+    return $ports
+}
+proc buffer_port {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set loads [lmap iterm [$net getITerms] {
+            get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -buffer_name port_buffer -net_name port_buffer
+    } else {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports $name] -buffer_name port_buffer -net_name port_buffer
+    }
+}
+set bare_ports [unbuffered_ports]
+puts "eco: ports without a buffer: [llength $bare_ports] $bare_ports"
+
+set misses [expr {[llength $bare_ports] > 0}]
 foreach scene $scenes {
     if {[scene_slack max $scene] < 0 || [scene_slack min $scene] < 0} {
         set misses 1
@@ -27,6 +65,9 @@ if {$misses} {
     repair_design_free_test -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 15
     repair_timing -hold -hold_margin 5
+    foreach name [unbuffered_ports] {
+        buffer_port $name
+    }
 
     # Shift-mode hold is repaired with the rest. The misses there are first flops of a
     # chain in a late branch, fed from a scan_in port that is timed from the mean clock
