@@ -68,17 +68,17 @@ flow's own measurement, which sign-off has not yet judged.
      - high
      - The spectral pass was given 3,120 um2 for about 4,000 um2 of cells.
      - Keystone pins and logic move to the south end of the west edge, and the spectral pass takes the strip from y = 60 um and the area above the west columns.
-     - layout picture of run 4 (``doc/layout.png``); no density map is kept yet
+     - run 13 routes with no router violation and none of its gcell edges over the real track count; its picture is ``doc/layout.png``. No density map is kept.
    * - 11
      - medium
      - 28 slice columns side by side (37.8 um) do not fit the 29 um of usable spine.
      - The slice script places the columns in tiers: the tap band at the stack centre and the adder-tree bands above it.
-     - slice check after placement (3,412 registers in 94 columns pass); the routed runs 2 to 7 missed the tap band, whose register names had changed, so the check after routing is still open
+     - slice check on the routed database of run 13: 3,412 registers in 94 columns, none moved (runs 2 to 7 missed the tap band, whose register names had changed; see ``tap_band.rst``)
    * - 12
      - medium
      - The early macro clock was sized at SS and falls about 15 ps short of the macro hold at FF.
      - The offset is sized at FF (about 45 ps there, 75 ps at SS), and K0 pays for it.
-     - run 4: SRAMs clocked 49 ps early at FF, hold at FF +7.8 ps (flow), 3 hold buffers on the 1,476 macro inputs
+     - run 13: SRAMs clocked about 51 ps before their bank's flops at FF, hold at FF +9.7 ps (flow), 4 hold buffers on 2 of the 1,476 macro inputs
    * - M
      - medium
      - The kit's model of fakeram_256x64 ORs write data into the old word, and fakeram7_128x64 has no model.

@@ -46,12 +46,33 @@ Test
 In shift mode both clocks run at 10 ns with ``scan_en`` and ``test_mode`` high.
 There are eight chains: chains 0 to 6 on ``clk`` and chain 7 on ``hclk``. The
 scan flops of ASAP7 have only an inverted output, so each chain inverts a shifted
-bit once for every flop it passes. The reset synchronizers bypass to the reset
-ports in ``test_mode``.
+bit once for every flop it passes. Repair may add inverters on the chain wires as
+well. On run 13 each chain has an even number of them, so the rule holds: the bit
+at ``scan_out`` is the complement of the one shifted in for the seven chains of
+1,817 flops, and equal to it for the chain of 688. The scan shift run traces the
+polarity from the post-route netlist on every build. The reset synchronizers
+bypass to the reset ports in ``test_mode``.
 
 Hand-off views
 --------------
 
-The routed DEF and GDS come from ``make -f tools/tools.mk route gds``. The abstract
-LEF, the Liberty views at SS and FF, the post-route netlist and the SPEF are not
-yet built by the Makefile.
+``make views`` writes the hand-off views of the routed block into
+``build/views``:
+
+==========================  ==============================================
+file                        contents
+==========================  ==============================================
+``final.gds``               layout, merged with the cell and SRAM layouts
+``windermere.lef``          abstract, signal pins on the edges, supply pins on the straps
+``windermere_SS.lib``       timing model at SS, 0.63 V, 100 C
+``windermere_FF.lib``       timing model at FF
+``final.v``                 post-route netlist without fill, decaps and taps
+``windermere.spef``         extracted wires (one rule set for every corner)
+``windermere_func.sdc``     functional constraints
+``windermere_shift.sdc``    shift-mode constraints
+==========================  ==============================================
+
+Each timing model is written in a session with only its own corner loaded, and
+from the constraints without ``set_driving_cell``, so that the integrator's own
+drivers are not counted twice. The models include the block's clock insertion
+delay (about 320 ps at SS), so the SoC's tree should be balanced against it.

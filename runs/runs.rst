@@ -130,6 +130,26 @@ fill and decaps.
      - 0
      - 25,148
      - ``tap_band.rst``, ``signoff_third.rst``
+   * - 12
+     - RTL 9bc7bb3, flow 06ef01a (chains start and end on the root branch)
+     - eco
+     - +14.9
+     - 0
+     - +9.7 (worst of both corners)
+     - 69 gcell edges one track over the reserve, none over capacity
+     - 0
+     - 25,175
+     - ``signoff_third.rst``, ``signoff_fourth.rst``
+   * - 13
+     - RTL 9bc7bb3, flow 890814b (the ECO puts back port buffers)
+     - eco
+     - +4.1
+     - 0
+     - +9.7 (worst of both corners)
+     - as run 12
+     - 0
+     - 25,176
+     - ``signoff_fourth.rst``
 
 Synthesis of the RTL at commit e78e2d0 gave 70,347 cells, of which 13,463 are
 registers, and 22,628 um2 including 12,680 um2 of SRAM. Its own estimate
@@ -153,3 +173,8 @@ stack centre, the K3 logic sits farther from its operands. This miss stands
 in ``signoff/pending`` as ``flow_setup`` until run 11, whose record is
 ``tap_band.rst``.
 
+
+Runs 12 and 13 are recorded in ``signoff_fourth.rst``. Run 13, built by
+``make`` from commit 890814b, is the signed-off layout (SIGNOFF PASS). The file
+``signoff.csv`` is generated: ``signoff run --record`` writes it, last on run 13,
+and later whole runs compare their main figures with it.
