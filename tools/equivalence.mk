@@ -22,7 +22,7 @@ EQ_MACRO_LIBS := $(EQ_NLDM)/fakeram_256x64.lib $(EQ_NLDM)/fakeram7_128x64.lib
 EQ_CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ AO OA INVBUF SIMPLE,\
 	$(firstword $(wildcard $(EQ_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
 
-.PHONY: eqcheck eqcheck-broken-case
+.PHONY: equivalence equivalence-bad
 
 # Reference, job and proof of netlist $(1) in run folder $(2). eqcheck refuses paths
 # through a symbolic link (build/ is one) and inputs in its own folder, so it runs in
@@ -53,16 +53,16 @@ define eq_prove
 	grep -h "Verdict" eqcheck.out ; cat eqcheck.time
 endef
 
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	$(call eq_prove,$(EQ_NETLIST),$(EQ_RUN))
 	@code=$$(cat $(EQ_RUN)/exit_code) && test "$$code" = 0 || { echo "eqcheck: exit $$code, see $(EQ_RUN)/eqcheck.out"; exit 1; }
 
 # A copy of the netlist with one gate changed must end in exit 1 (not equivalent),
 # which tells a real difference from a refused job.
 EQ_BROKEN := $(ROOT_DIR)/build/equivalence/broken
-eqcheck-broken-case: $(EQ_NETLIST)
+equivalence-bad: $(EQ_NETLIST)
 	mkdir -p $(EQ_BROKEN)
 	python3 $(ROOT_DIR)/tests/cases/equivalence_broken_gate.py $(EQ_NETLIST) $(EQ_BROKEN)/broken.v
 	$(call eq_prove,$(EQ_BROKEN)/broken.v,$(EQ_BROKEN)/run)
-	@code=$$(cat $(EQ_BROKEN)/run/exit_code) && test "$$code" = 1 || { echo "eqcheck-broken-case: exit $$code where 1 was expected"; exit 1; }
-	@echo "eqcheck-broken-case: the changed gate was found"
+	@code=$$(cat $(EQ_BROKEN)/run/exit_code) && test "$$code" = 1 || { echo "equivalence-bad: exit $$code where 1 was expected"; exit 1; }
+	@echo "equivalence-bad: the changed gate was found"
