@@ -2,7 +2,7 @@
 # The tool commands live in tools/tools.mk; this file names the steps.
 
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/simulation.mk
 include tools/scan_shift.mk
 include tools/power.mk
@@ -65,7 +65,7 @@ signoff: synth route gds checks vt-share flow-results four-state scan-shift idle
 
 # The test command of the README and of CI. Every step runs, except that a
 # failed synthesis or placement stops the steps that need its result.
-CI_STEPS := model-check bench mutants coverage four-state four-state-bad synth layout checks check-floorplan-bad early route flow-results flow-results-bad vt-share vt-share-bad scan-shift scan-shift-bad idle-ratio idle-ratio-bad eqcheck eqcheck-broken-case
+CI_STEPS := model-check bench mutants coverage four-state four-state-bad synth layout checks check-floorplan-bad early route flow-results flow-results-bad vt-share vt-share-bad scan-shift scan-shift-bad idle-ratio idle-ratio-bad equivalence equivalence-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \
