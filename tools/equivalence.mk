@@ -1,7 +1,8 @@
 # Equivalence of the netlist against the RTL, for inclusion in the top Makefile after tools.mk
 
 EQCHECK ?= eqcheck
-EQ_NETLIST ?= $(NETLIST)
+# The last netlist of the flow: the routed one, written by the post-route stage
+EQ_NETLIST ?= $(BUILD_DIR)/final.v
 EQ_STAGES ?= $(dir $(NETLIST))stages
 EQ_TOP ?= windermere
 EQ_SOURCES ?= $(DESIGN_FILES)
@@ -23,6 +24,8 @@ EQ_CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ AO OA INVBUF SIMPL
 	$(firstword $(wildcard $(EQ_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
 
 .PHONY: equivalence equivalence-bad
+
+$(BUILD_DIR)/final.v: $(BUILD_DIR)/eco.odb
 
 # Reference, job and proof of netlist $(1) in run folder $(2). eqcheck refuses paths
 # through a symbolic link (build/ is one) and inputs in its own folder, so it runs in
