@@ -70,3 +70,9 @@ max = 8
 [[goal]]
 figure = "bench_keystone_latency_cycles"
 max = 12
+
+# Outline fixed at RTL freeze by the 62% starting utilization at 1.5:1:
+# die 164.646 x 244.89 um (core 160.326 x 240.57 um inside a 2.16 um margin)
+[[goal]]
+figure = "die_area_um2"
+max = 40321
