@@ -12,7 +12,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci model-check bench mutants coverage early check-floorplan-bad flow-results flow-results-bad vt-share vt-share-bad signoff clean
+.PHONY: all ci model-check bench mutants coverage early check-floorplan-bad check-outline-bad flow-results flow-results-bad vt-share vt-share-bad signoff clean
 
 all: layout checks early
 
@@ -44,6 +44,13 @@ check-floorplan-bad: $(BUILD_DIR)/place.def
 	grep "FAIL" $(BUILD_DIR)/bad_pin.log
 	grep -q "FAIL ks_in_tdata.5. is on the" $(BUILD_DIR)/bad_pin.log
 
+# The floorplan check must reject an outline one row taller than the frozen one
+check-outline-bad: $(BUILD_DIR)/place.def
+	python3 tests/taller_outline.py $< $(BUILD_DIR)/bad_outline.def
+	if CHECK_INPUT=$(BUILD_DIR)/bad_outline.def $(LAYOUT) $(LAYOUT_FLAGS) flow/check_floorplan.tcl > $(BUILD_DIR)/bad_outline.log 2>&1; then echo "floorplan check passed a taller outline"; exit 1; fi
+	grep "FAIL" $(BUILD_DIR)/bad_outline.log
+	grep -q "FAIL die is (0.0 0.0 164.646 245.16), frozen at" $(BUILD_DIR)/bad_outline.log
+
 # Router violations and negative slack of the routed block fail unless pending
 flow-results: $(BUILD_DIR)/eco.odb
 	python3 tests/flow_results.py $(BUILD_DIR)/eco.log $(BUILD_DIR)/route.drc.rpt signoff/pending
@@ -65,7 +72,7 @@ signoff: synth route gds checks vt-share flow-results four-state scan-shift idle
 
 # The test command of the README and of CI. Every step runs, except that a
 # failed synthesis or placement stops the steps that need its result.
-CI_STEPS := model-check bench mutants coverage four-state four-state-bad synth layout checks check-floorplan-bad early route flow-results flow-results-bad vt-share vt-share-bad scan-shift scan-shift-bad idle-ratio idle-ratio-bad equivalence equivalence-bad
+CI_STEPS := model-check bench mutants coverage four-state four-state-bad synth layout checks check-floorplan-bad check-outline-bad early route flow-results flow-results-bad vt-share vt-share-bad scan-shift scan-shift-bad idle-ratio idle-ratio-bad equivalence equivalence-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -52,6 +52,14 @@ if {abs($aspect - 1.5) > 0.01} {
     fail [format "core aspect %.3f, not 1.5 tall" $aspect]
 }
 
+# Die and core as frozen at RTL freeze
+foreach {name box figures} [list die $die {0 0 164.646 244.89} core $core {2.16 2.16 162.486 242.73}] {
+    set found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$found ne [lmap figure $figures {dbu $figure}]} {
+        fail [format "$name is (%s), frozen at (%s) um" [join [lmap value $found {um $value}] " "] [join $figures " "]]
+    }
+}
+
 # Macros: fixed, facing the spine, east column flush, pins on M4 tracks, halos clear
 set halo_x [dbu 0.54]
 set halo_y [dbu 0.60]

@@ -1,4 +1,4 @@
-# Floorplan: outline from the synthesized area
+# Floorplan: the frozen outline
 source [file join [file dirname [info script]] setup.tcl]
 
 read_physical_libraries
@@ -27,27 +27,30 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Outline at 1.5:1, long side on the west
-set utilization 0.62
-set aspect 1.5
-set site_width 0.054
-set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $aspect / $row_height) * $row_height}]
-
-# The margin is a whole number of rows and of M4 tracks, so macros placed on rows are
-# also on the M4 pin tracks.
+# Outline frozen at RTL freeze
+# The figures are what 62% utilization at 1.5:1 gave for the frozen RTL (the derivation
+# below), written out so that a later synthesis cannot move the outline.
+set die_width 164.646
+set die_height 244.89
 set margin 2.16
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.3f" \
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.3f" \
     $cell_area $macro_area $core_width $core_height \
     [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Derivation, for comparison only
+# At 62% and 1.5:1, rounded to whole sites and rows, this netlist would ask for the
+# core printed here. The outline above stays as frozen whatever it says.
+set site_width 0.054
+set row_height 0.270
+set derived_width [expr {round(sqrt(($cell_area + $macro_area) / 0.62 / 1.5) / $site_width) * $site_width}]
+set derived_height [expr {round($derived_width * 1.5 / $row_height) * $row_height}]
+puts [format "floorplan: 62%% at 1.5:1 would give a core of %.3f x %.3f um" $derived_width $derived_height]
 
 save_stage floorplan
