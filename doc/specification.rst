@@ -336,7 +336,8 @@ Clocking
 clock        period    sinks (est.)  tree
 ============ ========= ============= =========================================
 clk          709 ps    11,000 flops, root near the core centre, branch gates
-                       20 macros     near the root, macro branch built early
+                       20 macros     four levels below the port, macro branch
+                                     built early
 hclk         2.5 ns    1,500 flops   small tree below the north edge
 ============ ========= ============= =========================================
 
@@ -347,12 +348,58 @@ clocks run at 10 ns with ``scan_en`` and ``test_mode`` high. There are eight
 scan chains, seven on clk and one on hclk, so that no chain crosses clocks.
 Reset synchronizer flops stay off the chains.
 
-Clock gating has two levels. Branch gates near the root cover the phase
-generator and CORDICs, the spectral lanes, the keystone writer, the keystone
-reader and lanes, the coefficient macros and each window bank. Each gate's
-enable comes straight from a register that is set one cycle ahead, because a
-gate near the root sees an early clock and leaves little time for enable
-logic. Leaf gates are inferred in synthesis on registers with enables.
+Branch gates cover the phase generator and CORDICs, the spectral lanes, the
+keystone writer, the keystone reader and lanes, the coefficient macros and
+each window bank, 25 gates in all. Each gate's enable comes straight from a
+register that is set one cycle ahead, because a gate high in the tree sees an
+early clock and leaves little time for enable logic. There are no leaf gates.
+Registers with enables hold their value through a multiplexer, since synthesis
+runs without clock-gate inference.
+
+The gates sit high in the tree but not near its root buffer. The placer puts
+each gate beside the registers it clocks (within 15 um of their centroid on
+run 13), and the tree builder then reaches it through the free tree, mostly
+four buffers below the clk port, while their registers sit seven to nine
+buffers deep. At TT a gate's clock arrives about 130 ps after the port and its
+registers' about 260 ps, so the gate is early, as planned, while its gated
+branch stays short and local. Placing the gates at the root buffer instead would give each of
+them a long gated branch across the core and would save little: on run 13 the
+free wires that lead only to gates take 0.08 mW in idle (the idle-ratio run of
+run 13, split below).
+
+============================================== ======= ========= =========
+idle power at TT on run 13 (standard cells)    cells   mW        share
+============================================== ======= ========= =========
+clk root tree, wires leading only to gates     4       0.077     1.3%
+clk root tree, rest                            201     1.961     34.4%
+registers on the ungated clk root              1,674   2.958     51.8%
+hclk domain (tree, registers, logic)           2,593   0.520     9.1%
+gated branches (gates, trees, registers)       11,485  0.046     0.8%
+data logic                                     66,382  0.147     2.6%
+total                                          82,339  5.708     100%
+============================================== ======= ========= =========
+
+Idle power is therefore the free part of clk and the hclk domain. At full load
+the same database takes 65.476 mW, so idle is 8.72% of it. The clk root tree
+costs the same in both windows (2.037 mW), and the gated branches rise from
+0.05 to 32.5 mW.
+
+A window bank's enable register is the one place where a port reaches a gate
+enable. The writer takes a beat from the input skid in the cycle after the
+beat entered it, so the bank's input registers load at the end of that cycle
+and the bank's gate must already be open then. Its enable register is
+therefore set at the end of the cycle in which the beat is taken at the port,
+from ``ks_in_tvalid`` and ``ks_in_tready`` themselves. Taken from the skid's
+own count, the need would open the gate one cycle later. Every beat that finds
+the skid empty (the first of a burst, or any beat after a gap in the stream)
+would then wait a cycle before its write, and the writer would have to check
+the gate's state before each write. Steady streaming would keep its rate, but
+the pass would lose a cycle at every gap, so we keep the port term. The path
+has the stream's 429 ps inside the block (709 ps less the 280 ps outside),
+counted from the clock's arrival at the port registers. It passes eight cells,
+of which the longest (92 ps) drives the wire from the input logic to the bank,
+and a 31 ps hold buffer sits at its end (run 13's worst setup path at SS,
++9.5 ps).
 
 Both macros have only a typical timing view, which sign-off derates by 10%.
 Their inputs need 55 ps of hold at every corner. We build the macro branch of
