@@ -67,12 +67,16 @@ vt-share-bad:
 	if python3 tests/vt_share.py tests/cases/vt_share_over.def; then echo "SLVT check passed a block over the limit"; exit 1; fi
 
 # Whole sign-off of the routed block, with the project's own checks
+# SIGNOFF_FLAGS passes --record or --release to the whole run.
+SIGNOFF_FLAGS ?=
 signoff: synth route gds checks vt-share flow-results four-state scan-shift idle-ratio views
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/windermere -j 4
+	$(MAKE) --no-print-directory checks CHECK_STAGE=eco
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/windermere -j 4 $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory views-check
 
 # The test command of the README and of CI. Every step runs, except that a
 # failed synthesis or placement stops the steps that need its result.
-CI_STEPS := model-check bench mutants coverage four-state four-state-bad synth layout checks check-floorplan-bad check-outline-bad early route flow-results flow-results-bad vt-share vt-share-bad scan-shift scan-shift-bad idle-ratio idle-ratio-bad equivalence equivalence-bad
+CI_STEPS := model-check bench mutants coverage four-state four-state-bad synth layout checks check-floorplan-bad check-outline-bad early route flow-results flow-results-bad vt-share vt-share-bad scan-shift scan-shift-bad idle-ratio idle-ratio-bad views views-check-bad slices-check-bad equivalence equivalence-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -84,6 +88,41 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed$${failures:+:$$failures}"; \
 	test $$failed -eq 0
+
+# Hand-off views read back once as the integrator reads them (VIEWS_DIR, against the
+# layout in BUILD_DIR and its sign-off report), and a LEF with a stream pin moved to the
+# south edge that the check must reject
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/windermere/report.json
+VIEWS_WORK ?= build/views_check
+
+.PHONY: views-check views-check-bad slices-check slices-check-bad
+
+views-check:
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_TIMER="$(LAYOUT) $(LAYOUT_FLAGS)" python3 tests/views_check.py $(VIEWS_DIR) $(BUILD_DIR) $(SIGNOFF_REPORT) --work $(VIEWS_WORK)
+
+views-check-bad:
+	mkdir -p $(VIEWS_WORK)
+	python3 tests/cases/lef_pin_south.py $(VIEWS_DIR)/windermere.lef $(VIEWS_WORK)/bad_pin.lef 'ks_in_tdata[5]'
+	if python3 tests/views_check.py $(VIEWS_DIR) $(BUILD_DIR) $(SIGNOFF_REPORT) --work $(VIEWS_WORK) --only lef --lef $(VIEWS_WORK)/bad_pin.lef > $(VIEWS_WORK)/bad_pin.log 2>&1; then echo "view check passed a bad LEF"; exit 1; fi
+	grep "FAIL" $(VIEWS_WORK)/bad_pin.log
+	grep -q "FAIL lef: ks_in_tdata.5. is on the south edge, expected west" $(VIEWS_WORK)/bad_pin.log
+
+# Slice check of any routed database (CHECK_INPUT, .odb or .def) against the slice record
+CHECK_INPUT ?= $(BUILD_DIR)/final.def
+SLICES_RECORD ?= $(BUILD_DIR)/slices.tsv
+SLICE_MOVED := u_keystone.u_crossbar.tap_q[0][0][5]$$_DFF_P_
+
+slices-check:
+	CHECK_INPUT=$(CHECK_INPUT) SLICES_RECORD=$(SLICES_RECORD) $(LAYOUT) $(LAYOUT_FLAGS) $(FLOW)/slices_check.tcl
+
+# The slice check must reject a tap operand register moved two sites east
+slices-check-bad:
+	mkdir -p $(VIEWS_WORK)
+	python3 tests/cases/slice_register_moved.py $(BUILD_DIR)/final.def $(VIEWS_WORK)/slice_moved.def '$(SLICE_MOVED)' 2
+	if CHECK_INPUT=$(VIEWS_WORK)/slice_moved.def SLICES_RECORD=$(SLICES_RECORD) $(LAYOUT) $(LAYOUT_FLAGS) $(FLOW)/slices_check.tcl > $(VIEWS_WORK)/slice_moved.log 2>&1; then echo "slice check passed a moved register"; exit 1; fi
+	grep "^FAIL" $(VIEWS_WORK)/slice_moved.log
+	grep -qF 'FAIL $(SLICE_MOVED) is at (' $(VIEWS_WORK)/slice_moved.log
 
 clean:
 	rm -rf build/flow build/signoff build/model

@@ -74,5 +74,187 @@ file                        contents
 
 Each timing model is written in a session with only its own corner loaded, and
 from the constraints without ``set_driving_cell``, so that the integrator's own
-drivers are not counted twice. The models include the block's clock insertion
-delay (about 320 ps at SS), so the SoC's tree should be balanced against it.
+drivers are not counted twice.
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-check`` reads every view once, as the SoC flow will read it, and
+prints PASS or FAIL for each. The views folder is given as ``VIEWS_DIR``
+(``build/views`` by default), the layout they were made from as ``BUILD_DIR``
+and that layout's sign-off report as ``SIGNOFF_REPORT``. The check writes its
+own files into ``VIEWS_WORK`` (``build/views_check`` by default). A view, tool
+run or figure that is missing counts as a failure.
+
+=========  ====================================================================
+view       passes when
+=========  ====================================================================
+LEF        SIZE is the die, 164.646 x 244.89 um. Every signal pin lies on the
+           edge that *Windermere-RVP specification*, section Floorplan, gives
+           it. The stream ports are on the west edge, the keystone ports below
+           y = 60 um and the spectral ports above. AHB-Lite, ``clk``,
+           ``hclk``, ``rst_n``, ``hresetn``, ``irq``, the ``scan_*`` ports and
+           ``test_mode`` are on the north edge. VDD and VSS are present.
+           Obstructions cover the whole die on M1 to M7 and lie only under the
+           supply pins on M8 and M9.
+Liberty    Each model loads in the layout tool and times in a small top that
+           instantiates it. Every stream and AHB-Lite port keeps the margins
+           given below.
+netlist    ``final.v`` is the layout's own netlist. It links against the kit's
+           LVT, RVT and SLVT cells (NLDM, SS) and the two SRAM models with no
+           unresolved instance, and has the same ports as the LEF and the
+           models.
+GDS        ``final.gds`` has the same sha256 as the layout's ``final.gds`` and
+           as the GDS that sign-off's report lists among its inputs, which is
+           the file that DRC and LVS judged.
+=========  ====================================================================
+
+The models are timed in the layout tool with OpenSTA's commands, in a top
+that drives every input (the clocks included) with a BUFx2 and loads the
+outputs with 4 fF (streams) or 5 fF (AHB-Lite). Each figure counts from the
+clock edge at the input of the BUFx2 that drives the clock pin, because the
+block's own clock tree is inside the model. The SoC balances its tree to the
+block's registers, so the FFT engine's flops and the fabric's are clocked
+later than that edge by the block's mean register arrival. An input loses
+that arrival and an output gains it:
+
+.. code-block:: text
+
+    setup figure + budget + arrival <= period      (inputs)
+    clock-to-output + budget - arrival <= period   (outputs)
+
+The margin must be at least the clock uncertainty the block was closed with,
+25 ps for setup and 8 ps for hold. For hold the SoC's data may change as soon
+as its own clock edge, so an input's hold figure must stay below the arrival
+and an output's earliest clock-to-output above it. As an example, at SS the
+FFT engine's flop is clocked 322.2 ps after the edge at the block's ``clk``
+driver and uses its 280 ps, so ``ks_in_tvalid`` arrives 602.2 ps into the
+cycle. The model asks for it 55.7 ps before the next edge at 709 ps, which
+leaves 51.2 ps.
+
+The worst port of each group on run 13 (views of ``build/flow13``) is listed
+below, in ps. For inputs the figure is the setup time and the hold column the
+hold time at the pin. For outputs they are the latest and the earliest
+clock-to-output delay.
+
+======  ============  =====  ====================  ======  ======  =======  ======  ======  =====  ===========
+corner  ports         timed  worst port            figure  budget  arrival  period  margin  hold   hold margin
+======  ============  =====  ====================  ======  ======  =======  ======  ======  =====  ===========
+SS      stream in     136    ``ks_in_tvalid``      55.7    280     322.2    709     51.2    246.2  76.0
+SS      stream out    136    ``ks_out_tdata[29]``  585.5   280     322.2    709     165.6   450.8  128.7
+SS      AHB-Lite in   52     ``ahb_haddr[9]``      537.0   1250    122.1    2500    591.0   63.6   58.5
+SS      AHB-Lite out  35     ``ahb_hreadyout``     355.4   1250    122.1    2500    1016.7  247.9  125.9
+FF      stream in     136    ``ks_in_tvalid``      15.6    280     193.2    709     220.2   159.5  33.7
+FF      stream out    136    ``ks_out_tdata[26]``  339.5   280     193.2    709     282.7   258.3  65.0
+FF      AHB-Lite in   52     ``ahb_haddr[9]``      243.3   1250    73.3     2500    933.4   47.9   25.4
+FF      AHB-Lite out  35     ``ahb_hreadyout``     188.5   1250    73.3     2500    1134.8  135.9  62.6
+======  ============  =====  ====================  ======  ======  =======  ======  ======  =====  ===========
+
+``ahb_htrans[0]`` has no arc in the models and no load in the netlist, because
+the slave tells NONSEQ and SEQ from IDLE and BUSY by ``ahb_htrans[1]`` alone.
+The check accepts a port without an arc only where the netlist leaves it
+unloaded. ``rst_n`` and the scan ports are not budgeted in functional mode
+and are not judged here.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The models carry the least and the greatest delay from each clock pin to the
+block's clock sinks, for an ideal edge at the pin. The least is set by the
+SRAM clock pins, which the tree reaches early on purpose (*Windermere-RVP
+specification*, section Clocking), and the greatest by the latest registers.
+The SoC's tree must be balanced to the mean arrival at the registers, which
+the models do not hold. That figure comes from sign-off's report of run 13,
+and it is the arrival that the check above uses. Sign-off times the block
+with a BUFx2 in front of each clock pin, so its figure includes that driver,
+which the models' ideal edge leaves out.
+
+======  ======  ==========================  ====================================
+clock   corner  model, least to greatest    mean register arrival (sign-off)
+======  ======  ==========================  ====================================
+clk     SS      219.7 to 354.1 ps           322.2 ps
+hclk    SS      103.3 to 112.3 ps           122.1 ps
+clk     FF      131.0 to 217.7 ps           193.2 ps
+hclk    FF      63.6 to 69.5 ps             73.3 ps
+======  ======  ==========================  ====================================
+
+Results on run 13
+~~~~~~~~~~~~~~~~~
+
+=========  ======  ============================================================
+view       result  notes
+=========  ======  ============================================================
+LEF        PASS    size, pin edges, supply pins, obstructions on M1 to M7,
+                   and none on M8 or M9 (after the mend below)
+Liberty    PASS    both corners, figures above
+netlist    PASS    82,359 instances, none unresolved, 381 ports
+GDS        PASS    sha256 ``b55be383cf9dc6fb...``, the same for the view, the
+                   layout and sign-off's input
+=========  ======  ============================================================
+
+The first LEF of run 13 failed. Its abstract obstructed M8 and M9 over the
+whole die (86.0% and 84.7% of it beyond the supply pins), because the abstract
+obstructs every layer that holds a shape, and the supply straps are the only
+shapes there. The SoC could then neither route over the block nor meet the
+straps on M9, as section Power asks. The view script now takes the M8 and M9
+obstructions out of the abstract, and the LEF that it writes from the same
+layout passes. The SPEF and the constraint files are copied as they are and
+not read back.
+
+``make views-check-bad`` makes a copy of the LEF with ``ks_in_tdata[5]`` moved
+to the middle of the south edge, runs the LEF part of the same check on it and
+requires the line ``FAIL lef: ks_in_tdata[5] is on the south edge, expected
+west``.
+
+Slice check
+-----------
+
+The keystone datapath registers are placed by a script as bit-slice columns,
+one row a bit with bit 0 at the bottom (*Windermere-RVP specification*,
+section Floorplan). The script (``flow/slices.tcl``) writes each register it
+places into a slice record, ``slices.tsv`` in the layout folder, with its
+slice, bit and place in um. The check (``flow/slices_check.tcl``) is
+delivered with the block, so that a SoC flow which moves, flattens or
+re-legalizes the block can show that the columns are still in place.
+
+``make slices-check`` runs the check on any routed database:
+
+.. code-block:: text
+
+    make slices-check CHECK_INPUT=soc/windermere_routed.def SLICES_RECORD=build/flow13/slices.tsv
+
+=================  ===========================  =================================================
+variable           default                      contents
+=================  ===========================  =================================================
+``CHECK_INPUT``    ``$(BUILD_DIR)/final.def``   routed database, a DEF from any tool or an .odb
+                                                written by the layout tool of this flow
+``SLICES_RECORD``  ``$(BUILD_DIR)/slices.tsv``  record of the run that placed the block
+``FLOW_HOME``      ``/opt/orfs/flow``           kit platform, whose LEF files are read with a DEF
+=================  ===========================  =================================================
+
+The script may also be run directly in the layout tool with ``CHECK_INPUT``
+and ``SLICES_RECORD`` in the environment, as ``make checks`` does on the
+stitched database. Instance names must be those of the block's netlist. The
+escapes that DEF puts before brackets are ignored.
+
+The check prints a FAIL line for each miss and a closing count. It exits with
+1 when a recorded register is missing, when a register lies more than one
+site (0.054 um) from its recorded x or more than one row (0.27 um) from its
+recorded y, or when the bits of a slice do not share one x and climb one row
+a bit in bit order. A database or record that cannot be read stops the script
+with an error, which fails as well, and so does a record without registers.
+On run 13's routed DEF it reads:
+
+.. code-block:: text
+
+    slices_check: 3412 registers in 94 slices, 0 failures
+
+``make slices-check-bad`` moves ``u_keystone.u_crossbar.tap_q[0][0][5]``, bit 5
+of the first tap operand slice, two sites east in a copy of run 13's routed
+DEF and requires the first of these lines:
+
+.. code-block:: text
+
+    FAIL u_keystone.u_crossbar.tap_q[0][0][5]$_DFF_P_ is at (81.108, 84.78), scripted at (81.0, 84.78)
+    FAIL slice tap_0_0 bit 5 breaks its column at (81.108, 84.78)
+    slices_check: 3412 registers in 94 slices, 2 failures

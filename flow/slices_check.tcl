@@ -42,6 +42,10 @@ while {[gets $file line] >= 0} {
     dict set slices $slice $bit [list $at_x $at_y]
 }
 close $file
+if {!$registers} {
+    puts "FAIL $record holds no register"
+    exit 1
+}
 
 # One column a slice: the same x, and one row a bit upwards in bit order
 dict for {slice bits} $slices {

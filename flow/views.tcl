@@ -38,4 +38,30 @@ read_spef $build_dir/eco.spef
 write_timing_model -library_name windermere_$corner -cell_name windermere $views_dir/windermere_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/windermere.lef
+
+    # M8 and M9 obstructions off
+    # The abstract blocks every layer in use, but the only shapes on M8 and M9 are the supply
+    # straps, which are pins. The SoC routes over the block there and meets the straps on M9.
+    set source [open $views_dir/windermere.lef]
+    set lines [split [read -nonewline $source] \n]
+    close $source
+    set kept {}
+    set obstruction 0
+    set skip 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set obstruction 1
+        } elseif {[regexp {^\s*END\s*$} $line]} {
+            set obstruction 0
+            set skip 0
+        } elseif {[regexp {^\s*LAYER (\S+)} $line -> layer]} {
+            set skip [expr {$obstruction && $layer in {M8 M9}}]
+        }
+        if {!$skip} {
+            lappend kept $line
+        }
+    }
+    set target [open $views_dir/windermere.lef w]
+    puts $target [join $kept \n]
+    close $target
 }
