@@ -7,8 +7,8 @@ reading. A second reading of the plan later added three cases (R2-1 to R2-3).
 Every case below was fixed in the plan or the specification before the unit
 concerned was written. The last column names the bench run (``+test=NAME``)
 or the layout run (numbered as in the run table of ``runs/``) that covers the
-case. Every bench run named here passes. A layout figure marked *flow* is the
-flow's own measurement, which sign-off has not yet judged.
+case. Every bench run named here passes, and every layout figure comes from
+sign-off's whole run on run 13 unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +63,7 @@ flow's own measurement, which sign-off has not yet judged.
      - high
      - Spectral S2 holds six levels of 3:2 compression (about 860 ps) and keystone K4 fits only in SLVT.
      - No stage holds more than three levels or one add. The spectral pass takes 6 cycles and the keystone pass 8.
-     - placed timing at SS, +15.0 ps in run 2; ``workload`` latency figures (6 and 8)
+     - setup at SS on run 13: +9.5 ps, with the worst CORDIC stage at +19.4 ps and the worst keystone tree stage at +18.9 ps; ``workload`` latency figures (6 and 8)
    * - 10
      - high
      - The spectral pass was given 3,120 um2 for about 4,000 um2 of cells.
@@ -78,7 +78,7 @@ flow's own measurement, which sign-off has not yet judged.
      - medium
      - The early macro clock was sized at SS and falls about 15 ps short of the macro hold at FF.
      - The offset is sized at FF (about 45 ps there, 75 ps at SS), and K0 pays for it.
-     - run 13: SRAMs clocked about 51 ps before their bank's flops at FF, hold at FF +9.7 ps (flow), 4 hold buffers on 2 of the 1,476 macro inputs
+     - run 13: SRAMs clocked about 51 ps before their bank's flops at FF, hold at FF +7.3 ps for the whole block (no macro input among the ten worst hold paths), 4 hold buffers on 2 of the 1,476 macro inputs
    * - M
      - medium
      - The kit's model of fakeram_256x64 ORs write data into the old word, and fakeram7_128x64 has no model.
@@ -98,4 +98,4 @@ flow's own measurement, which sign-off has not yet judged.
      - medium
      - The partner's reset asserts asynchronously into running synchronous logic, so one flop of a pair can clear and the other not, giving a false request.
      - The partner-reset synchronizer is followed by two plain flops before any logic uses it, and the toggle synchronizers have three flops.
-     - ``reset_sweep`` (each reset at 16 phases against the other clock); the ``crossings`` check of sign-off, which passes on run 7 in a partial run
+     - ``reset_sweep`` (each reset at 16 phases against the other clock); the ``crossings`` check of sign-off, which passes on run 13

@@ -3,9 +3,10 @@ Runs
 
 Each row is a layout run that decided something. Slack is in ps at SS (setup)
 and at SS and FF (hold), as the flow measures it: ideal clocks up to
-placement, then propagated clocks, and extracted wires after routing. No
-sign-off timing has been run yet. Area is standard-cell area without taps,
-fill and decaps.
+placement, then propagated clocks, and extracted wires after routing.
+Sign-off's own figures for the runs that it judged are in their records
+and in ``signoff.csv``. Area is standard-cell area without taps, fill and
+decaps.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +163,7 @@ expected the flat form. Runs 2 to 7 therefore placed the bank read and
 adder-tree columns (2,902 registers in 79 columns) but not the tap band, and
 their slice checks passed on those alone. With the pattern mended the script
 places 3,412 registers in 94 columns, the check passes, and placement reads
-+16.4 ps at SS. No routed run has this placement yet.
++16.4 ps at SS. Runs 8 to 13 route this placement.
 
 Run 8 routed that placement in a clean checkout (the CI flow): setup -59.2 ps
 (TNS -1,124 ps) after global-route repair and -32.0 ps (TNS -101 ps) after
