@@ -36,8 +36,12 @@ set_dont_use {
     DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
 }
 
-# Sources
-read_rtl -top windermere {*}$sources
+# Sources, at the lane count of LANES in the environment (2 by default)
+set lanes 2
+if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
+    set lanes $::env(LANES)
+}
+read_rtl -top windermere -parameter LANES=$lanes {*}$sources
 
 # Registers stay as written, with their own polarity, so that the sign-off register check
 # and equivalence can pair them by name.

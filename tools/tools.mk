@@ -30,10 +30,24 @@ FLOW := $(ROOT_DIR)/flow
 $(NETLIST): $(SYNTH_SCRIPT) $(ROOT_DIR)/constraints/windermere_func.sdc $(DESIGN_FILES)
 	@test -n "$(DESIGN_FILES)" || { echo "no design files: write design.json or give DESIGN_FILES"; exit 1; }
 	mkdir -p $(dir $@)
-	cd $(ROOT_DIR) && $(SYNTH) $(SYNTH_SCRIPT) $(dir $@) $(DESIGN_FILES) > $(dir $@)/synth.log 2>&1 || { tail -20 $(dir $@)/synth.log; exit 1; }
+	cd $(ROOT_DIR) && LANES=2 $(SYNTH) $(SYNTH_SCRIPT) $(dir $@) $(DESIGN_FILES) > $(dir $@)/synth.log 2>&1 || { tail -20 $(dir $@)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(dir $@)/synth.log
 
 synth: $(NETLIST)
+
+# Synthesis at one lane, in a folder of its own. The layout is built at two lanes only,
+# so the main netlist is always synthesized at LANES = 2.
+SYNTH_LANES1_DIR ?= $(ROOT_DIR)/build/lanes1
+SYNTH_LANES1_NETLIST := $(SYNTH_LANES1_DIR)/synth/synth.v
+
+.PHONY: synth-lanes1
+synth-lanes1: $(SYNTH_LANES1_NETLIST)
+
+$(SYNTH_LANES1_NETLIST): $(SYNTH_SCRIPT) $(ROOT_DIR)/constraints/windermere_func.sdc $(DESIGN_FILES)
+	@test -n "$(DESIGN_FILES)" || { echo "no design files: write design.json or give DESIGN_FILES"; exit 1; }
+	mkdir -p $(dir $@)
+	cd $(ROOT_DIR) && LANES=1 $(SYNTH) $(SYNTH_SCRIPT) $(dir $@) $(DESIGN_FILES) > $(dir $@)/synth.log 2>&1 || { tail -20 $(dir $@)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(dir $@)/synth.log
 
 # Each stage reads the database of the one before it and writes its own.
 $(BUILD_DIR)/floorplan.odb: $(NETLIST) $(FLOW)/floorplan.tcl $(FLOW)/setup.tcl
