@@ -79,6 +79,13 @@ back-pressure.
 Each output beat carries lane 0 in bits 31:0 and lane 1 in bits 63:32, each
 with I in the low half. Output framing follows the committed N and M.
 
+A block built with ``LANES`` = 1 keeps the same ports and beats, but each pass
+handles one sample a cycle. ``spec_in_tready`` and ``ks_in_tready`` are then
+low in the cycle after every edge that accepts a beat, so an input takes at
+most one beat every two cycles, and a chirp of 512 samples takes 512 cycles.
+The outputs carry the even sample in bits 31:0 and the odd one in bits 63:32,
+as at two lanes.
+
 AHB-Lite
 --------
 
@@ -158,6 +165,12 @@ so software writes the four words of a phase in order.
 A read of COEF[p][r] asks the core for taps 2r and 2r+1 of phase p from lane
 0's macros and completes when the data returns. Each tap is returned
 sign-extended to 16 bits (bits 15:12 and 31:28 copy the sign).
+
+The window has no addresses of its own for lane 1, since both lanes hold the
+same table. With ``LANES`` = 1 there is only lane 0's pair, and the window
+keeps its addresses, wait states and refusals. A write of COEF[p][3] writes
+phase p into that pair, and a read returns its taps, so software loads the
+table exactly as at two lanes.
 
 A coefficient access that arrives while a commit is pending waits in wait
 states until the commit is acknowledged, so that it reaches the core after the

@@ -28,7 +28,8 @@ chirp and ``_tuser`` the first beat of a frame.
 
 *Lane* L (0 or 1) handles the sample in bits 32L+31 to 32L of a beat. With
 ``LANES`` = 2 both lanes exist. Bin n of chirp m is carried in beat n/2 of that
-chirp, in lane n mod 2.
+chirp, in lane n mod 2. At ``LANES`` = 1 a single lane handles both samples of
+each beat in turn (see One lane).
 
 A *set* is one complete configuration (the shadow registers of the interface
 description): the enables, N, M, the spectral phase coefficients and the
@@ -237,8 +238,9 @@ The table holds 128 phases of 8 taps. Each lane has two macros. Word p of the
 first holds taps 0 to 3 of phase p and word p of the second taps 4 to 7, tap t
 in bits 12(t mod 4)+11 to 12(t mod 4). Bits 63:48 are written as zero. Both
 lanes hold the same table. Software loads a phase as four 32-bit words; the
-write of the fourth commits all eight taps to the four macros at once. The
-interface description gives the addresses and the access rules.
+write of the fourth commits all eight taps to the four macros at once (to the
+one pair at one lane). The interface description gives the addresses and the
+access rules.
 
 Enables and aborts
 ------------------
@@ -328,6 +330,80 @@ Idle
     the crossings, the gate enable registers and the synchronizers) and the
     hclk domain are clocked. The phasor FIFOs fill after each commit and then
     stop.
+
+One lane
+--------
+
+``LANES`` is a parameter of the top module. The block is planned and laid out
+at 2, and it also builds at 1. Elaboration stops with an error at any other
+value. At one lane each pass has a single datapath that handles one sample a
+cycle, so a pass needs two cycles for a beat and 512 cycles for a chirp of 512
+samples. The function is the same bit for bit, so the reference model does not
+depend on ``LANES``, and the registers and events are as described above.
+
+The streams keep their beats of two samples, so each input port takes at most
+one beat every two cycles. ``spec_in_tready`` and ``ks_in_tready`` are low in
+the cycle after every edge that accepts a beat, on top of every other reason
+to hold them low. With a steady input the spectral port takes a beat on every
+other edge. The keystone port does the same while the writer has room, and
+stalls once the writer is ten chirps ahead, as at two lanes.
+
+The spectral pass keeps one CORDIC and one lane. The phase generator still
+steps two bins at a time, but issues at most every other cycle. The CORDIC
+takes the even phase of a beat in one cycle and the odd phase in the next, and
+the store keeps both phasors of 16 beats, as at two lanes. The lane takes the
+even sample of a beat at the edge that moves it out of the input skid and the
+odd sample at the next edge on which the lane advances. The output beat leaves
+with the odd sample's result, one stage later than at two lanes.
+
+In the keystone pass the writer still writes a whole beat in one cycle. The
+reader issues every beat twice, first with the even sample's positions (lane
+0's at two lanes) and then with the odd sample's (lane 1's). Each issue reads
+the banks of both samples and the coefficient phase of its own sample, and
+the crossbar takes the even or odd half of each bank word. One lane needs one
+coefficient pair, two 128x64 macros, so the block holds 18 macros in all.
+
+For example, with N = 512 and both streams at full rate, the spectral port
+takes beats on alternate edges and ``spec_out`` sends one every two cycles,
+so the first output beats of successive chirps are 512 cycles apart. The
+timing figures at one lane, measured as in Timing figures, are:
+
+=========================== ========== =========
+figure                      two lanes  one lane
+=========================== ========== =========
+samples a cycle in a pass   2          1
+chirp cycles (N = 512)      256        512
+spectral latency (cycles)   6          7
+keystone latency (cycles)   8          9
+coefficient macros          4          2
+=========================== ========== =========
+
+The spectral beat waits one cycle for its odd sample's result. The keystone
+beat waits one cycle for its odd sample's read, which is issued a cycle after
+the even one. The latency limits stay at 8 and 12 cycles, and the limit on
+chirp cycles is 512 at one lane. The one-lane column comes from the
+testbench's workload run at ``LANES`` = 1 (``make bench-lanes1``, which runs
+all eleven runs of the bench at one lane in the simulator). Sign-off runs the
+bench at two lanes only.
+
+Synthesis was run at both sizes on this revision's RTL, at the slow corner
+with the flow's settings. At ``LANES`` = 2 it gives the netlist of run 13 byte
+for byte. At one lane it gives 50,222 cells, against an estimate of about
+50,000. No layout has been built at one lane, so its timing after placement
+and routing is unknown.
+
+================================= ========== ==========
+synthesis                         LANES = 2  LANES = 1
+================================= ========== ==========
+cells                             70,347     50,222
+registers                         13,463     10,805
+macros                            20         18
+area with macros (um2)            22,628     19,049
+worst setup slack at SS (ps)      -213       -137
+================================= ========== ==========
+
+The worst path lies in a CORDIC stage at both sizes. At two lanes the layout
+closes it, and the same has not been tried at one lane.
 
 Clocking
 --------

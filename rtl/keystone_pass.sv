@@ -6,10 +6,11 @@
 // each lane's eight taps, and the lanes form the interpolated samples. The
 // pipeline from the issue stage to the output buffer never stalls, and
 // reads are only issued while the buffer has room for every beat in flight.
+// With one lane each beat is read twice, once for each sample, and the port
+// takes a beat at most every other cycle to match.
 module keystone_pass
   import windermere_pkg::*;
 #(
-  // Built for two lanes only
   parameter int LANES = 2
 ) (
   input  logic        clk,
@@ -127,10 +128,12 @@ module keystone_pass
   logic            read_valid;
   logic [15:0]     read_banks;
   logic [7:0]      read_word;
-  logic [1:0][6:0] read_phase;
-  logic [1:0][3:0] tap_bank;
-  logic [1:0][7:0] tap_mask;
+  logic [LANES-1:0][6:0] read_phase;
+  logic [LANES-1:0][3:0] tap_bank;
+  logic [LANES-1:0][7:0] tap_mask;
+  logic            tap_odd;
   logic            result_valid;
+  logic            result_even;
   logic            result_last;
   logic            result_first;
   logic            result_frame_end;
@@ -144,13 +147,15 @@ module keystone_pass
   logic                  access_write;
   logic [6:0]            access_phase;
   logic [95:0]           access_taps;
-  logic [1:0][1:0][63:0] coef_data;
+  logic [LANES-1:0][1:0][63:0] coef_data;
   logic [1:0][47:0]      access_data;
 
   // Datapath
   logic [15:0][63:0]     bank_data;
-  logic [1:0][7:0][31:0] tap_sample;
-  logic [1:0][31:0]      lane_result;
+  logic [LANES-1:0][7:0][31:0] tap_sample;
+  logic [LANES-1:0][31:0] lane_result;
+  logic [63:0]           beat_result;
+  logic                  in_gap;
 
   ks_ctrl u_ctrl (
     .clk(clk),
@@ -212,13 +217,26 @@ module keystone_pass
   assign reader_need = abort_start || frame_push || frame_valid || generator_active || reader_active || out_holding;
   assign activity = skid_valid || writer_in_frame || frame_valid || generator_active || reader_active || out_holding;
 
+  // At one lane the port rests for a cycle after every beat it takes
+  if (LANES == 1) begin : g_input_gap
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        in_gap <= 1'b0;
+      end else begin
+        in_gap <= in_handshake;
+      end
+    end
+  end else begin : g_no_input_gap
+    assign in_gap = 1'b0;
+  end
+
   // Input skid. The port only takes beats while the pass is enabled.
   stream_skid #(
     .WIDTH(66)
   ) u_in_skid (
     .clk(clk),
     .reset(reset),
-    .in_valid(in_tvalid && enable),
+    .in_valid(in_tvalid && enable && !in_gap),
     .in_ready(skid_in_ready),
     .in_data({in_tuser, in_tlast, in_tdata}),
     .out_valid(skid_valid),
@@ -226,7 +244,7 @@ module keystone_pass
     .out_data(skid_data)
   );
 
-  assign in_tready = skid_in_ready && enable;
+  assign in_tready = skid_in_ready && enable && !in_gap;
 
   // Set queues: spectral pass to writer, writer to position generator
   ks_set_queue #(
@@ -319,6 +337,7 @@ module keystone_pass
   );
 
   ks_read_ctrl #(
+    .LANES(LANES),
     .OUT_DEPTH(OUT_DEPTH)
   ) u_read (
     .clk(reader_clk),
@@ -350,7 +369,9 @@ module keystone_pass
     .read_phase(read_phase),
     .tap_bank(tap_bank),
     .tap_mask(tap_mask),
+    .tap_odd(tap_odd),
     .result_valid(result_valid),
+    .result_even(result_even),
     .result_last(result_last),
     .result_first(result_first),
     .result_frame_end(result_frame_end),
@@ -379,7 +400,7 @@ module keystone_pass
   end
 
   // Coefficient macros: taps 0 to 3 in half 0, taps 4 to 7 in half 1
-  for (genvar lane = 0; lane < 2; lane++) begin : g_coef
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_coef
     for (genvar half = 0; half < 2; half++) begin : g_half
       coef_bank u_coef (
         .clk(clk),
@@ -399,21 +420,39 @@ module keystone_pass
   assign access_data[1] = coef_data[0][1][47:0];
 
   // Crossbar and lanes
-  tap_crossbar u_crossbar (
+  tap_crossbar #(
+    .LANES(LANES)
+  ) u_crossbar (
     .clk(lanes_clk),
     .bank_data(bank_data),
     .tap_bank(tap_bank),
     .tap_mask(tap_mask),
+    .tap_odd(tap_odd),
     .tap_sample(tap_sample)
   );
 
-  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     ks_lane u_lane (
       .clk(lanes_clk),
       .tap_sample(tap_sample[lane]),
       .tap_coefficient({coef_data[lane][1][47:0], coef_data[lane][0][47:0]}),
       .result(lane_result[lane])
     );
+  end
+
+  // At one lane the even sample's result waits for the odd one
+  if (LANES == 1) begin : g_serial
+    logic [31:0] even_result_q;
+
+    always_ff @(posedge reader_clk) begin
+      if (result_even) begin
+        even_result_q <= lane_result[0];
+      end
+    end
+
+    assign beat_result = {lane_result[0], even_result_q};
+  end else begin : g_parallel
+    assign beat_result = {lane_result[1], lane_result[0]};
   end
 
   // Output
@@ -423,7 +462,7 @@ module keystone_pass
     .clk(reader_clk),
     .reset(reset),
     .result_valid(result_valid),
-    .result({result_frame_end, result_first, result_last, lane_result[1], lane_result[0]}),
+    .result({result_frame_end, result_first, result_last, beat_result}),
     .result_taken(result_taken),
     .out_tdata(out_tdata),
     .out_tvalid(out_tvalid),

@@ -6,8 +6,11 @@
 // a four-entry queue. A command is issued once its last needed chirp is
 // written and the output buffer has room for every beat in flight, so that
 // nothing behind the issue stage ever stalls. The valid and framing flags of
-// each issued beat travel beside the datapath to the lane results.
+// each issued beat travel beside the datapath to the lane results. With one
+// lane each command is issued twice, with lane 0's taps and then with lane
+// 1's, and leaves the queue at the second issue.
 module ks_read_ctrl #(
+  parameter int LANES = 2,
   parameter int OUT_DEPTH = 11
 ) (
   input  logic             clk,
@@ -42,14 +45,17 @@ module ks_read_ctrl #(
   output logic             read_valid,
   output logic [15:0]      read_banks,
   output logic [7:0]       read_word,
-  output logic [1:0][6:0]  read_phase,
+  output logic [LANES-1:0][6:0] read_phase,
 
   // Crossbar controls, one edge after the macro inputs
-  output logic [1:0][3:0]  tap_bank,
-  output logic [1:0][7:0]  tap_mask,
+  output logic [LANES-1:0][3:0] tap_bank,
+  output logic [LANES-1:0][7:0] tap_mask,
+  output logic             tap_odd,
 
-  // Lane results at K7
+  // Lane results at K7. At one lane result_even marks the even sample's
+  // result, which waits for the odd one.
   output logic             result_valid,
+  output logic             result_even,
   output logic             result_last,
   output logic             result_first,
   output logic             result_frame_end,
@@ -102,19 +108,24 @@ module ks_read_ctrl #(
   logic                            issue_valid_q;
   logic [15:0]                     issue_banks_q;
   logic [7:0]                      issue_word_q;
-  logic [1:0][6:0]                 issue_phase_q;
-  logic [1:0][3:0]                 issue_first_bank_q;
-  logic [1:0][7:0]                 issue_mask_q;
+  logic [LANES-1:0][6:0]           issue_phase_q;
+  logic [LANES-1:0][3:0]           issue_first_bank_q;
+  logic [LANES-1:0][7:0]           issue_mask_q;
   logic                            issue_last_q;
   logic                            issue_first_q;
   logic                            issue_frame_end_q;
-  logic [1:0][3:0]                 bank_first_q;
-  logic [1:0][7:0]                 bank_mask_q;
-  logic [1:0][3:0]                 tap_bank_q;
-  logic [1:0][7:0]                 tap_mask_q;
+  logic [LANES-1:0][3:0]           bank_first_q;
+  logic [LANES-1:0][7:0]           bank_mask_q;
+  logic [LANES-1:0][3:0]           tap_bank_q;
+  logic [LANES-1:0][7:0]           tap_mask_q;
   tag_t [STAGES-1:0]               stage_q;
   logic [7:0]                      floor_q;
   logic                            range_error_q;
+
+  // Lane fields of the head as issued
+  logic [LANES-1:0][6:0]           head_phase;
+  logic [LANES-1:0][3:0]           head_first_bank;
+  logic [LANES-1:0][7:0]           head_mask;
 
   // Command from one beat of positions
   always_comb begin
@@ -182,9 +193,45 @@ module ks_read_ctrl #(
   assign distance = written_chirp - head.need;
   assign chirp_ready = distance == 8'd0 ? chirp_done : !distance[7];
   assign credit_ok = used_q < 5'(OUT_DEPTH);
-  assign pop = waiting && chirp_ready && credit_ok && enable && !abort && !hold;
-  assign issue = pop;
+  assign issue = waiting && chirp_ready && credit_ok && enable && !abort && !hold;
   assign issue_banks = head.banks;
+
+  // At one lane the second issue of a command pops it and takes its credit.
+  // Both issues read the banks of both samples.
+  if (LANES == 1) begin : g_serial
+    logic              odd_q;
+    logic              issue_odd_q;
+    logic [STAGES-1:0] odd_stage_q;
+
+    always_ff @(posedge clk) begin
+      if (reset || abort) begin
+        odd_q <= 1'b0;
+      end else if (issue) begin
+        odd_q <= !odd_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      issue_odd_q <= odd_q;
+      odd_stage_q <= {odd_stage_q[STAGES-2:0], issue_odd_q};
+    end
+
+    assign pop = issue && odd_q;
+    assign head_phase[0] = head.phase[odd_q];
+    assign head_first_bank[0] = head.first_bank[odd_q];
+    assign head_mask[0] = head.mask[odd_q];
+    assign tap_odd = odd_stage_q[1];
+    assign result_valid = stage_q[STAGES-1].valid && odd_stage_q[STAGES-1];
+    assign result_even = stage_q[STAGES-1].valid && !odd_stage_q[STAGES-1];
+  end else begin : g_parallel
+    assign pop = issue;
+    assign head_phase = head.phase;
+    assign head_first_bank = head.first_bank;
+    assign head_mask = head.mask;
+    assign tap_odd = 1'b0;
+    assign result_valid = stage_q[STAGES-1].valid;
+    assign result_even = 1'b0;
+  end
 
   // Credits of the output buffer
   always_ff @(posedge clk) begin
@@ -202,7 +249,7 @@ module ks_read_ctrl #(
       range_error_q <= 1'b0;
       floor_q <= 8'd0;
     end else begin
-      issue_valid_q <= pop;
+      issue_valid_q <= issue;
       range_error_q <= pop && head.range_error;
       if (abort) begin
         floor_q <= written_chirp;
@@ -217,9 +264,9 @@ module ks_read_ctrl #(
   always_ff @(posedge clk) begin
     issue_banks_q <= head.banks;
     issue_word_q <= head.word;
-    issue_phase_q <= head.phase;
-    issue_first_bank_q <= head.first_bank;
-    issue_mask_q <= head.mask;
+    issue_phase_q <= head_phase;
+    issue_first_bank_q <= head_first_bank;
+    issue_mask_q <= head_mask;
     issue_last_q <= head.last;
     issue_first_q <= head.first;
     issue_frame_end_q <= head.frame_end;
@@ -260,7 +307,6 @@ module ks_read_ctrl #(
   assign tap_bank = tap_bank_q;
   assign tap_mask = tap_mask_q;
 
-  assign result_valid = stage_q[STAGES-1].valid;
   assign result_last = stage_q[STAGES-1].last;
   assign result_first = stage_q[STAGES-1].first;
   assign result_frame_end = stage_q[STAGES-1].frame_end;

@@ -11,6 +11,7 @@
 module sp_ctrl
   import windermere_pkg::*;
 #(
+  parameter int LANES = 2,
   parameter int PHASOR_LATENCY = 10
 ) (
   input  logic        clk,
@@ -48,6 +49,7 @@ module sp_ctrl
 
   // Lanes and output skid
   input  logic        advance,
+  output logic        lane_odd,
   output logic        lane_valid,
   output logic        lane_first,
   output logic        lane_last,
@@ -71,7 +73,11 @@ module sp_ctrl
   output logic        busy
 );
 
-  localparam int LANE_STAGES = 5;
+  // At one lane a beat spends two cycles in the lane, even sample first, so
+  // it leaves one stage later and the port and the generator take a beat at
+  // most every other cycle.
+  localparam bit SERIAL = LANES == 1;
+  localparam int LANE_STAGES = SERIAL ? 6 : 5;
   localparam logic [4:0] STORE_DEPTH = 5'd16;
 
   logic        enabled_q;
@@ -277,7 +283,7 @@ module sp_ctrl
   logic [4:0] outstanding_next;
   logic       issue_next;
 
-  assign pop_keep = skid_valid && skid_keep && advance && (phasor_count_q != '0);
+  assign pop_keep = skid_valid && skid_keep && advance && (phasor_count_q != '0) && !lane_odd;
   assign skid_pop = pop_keep || (skid_valid && !skid_keep);
   assign phasor_write = phasor_valid_q[PHASOR_LATENCY-1];
 
@@ -297,7 +303,7 @@ module sp_ctrl
   assign phasor_count_next = truncate ? {3'd0, kept_claims} : phasors_left;
   assign outstanding_next = truncate ? {3'd0, kept_claims}
                                      : outstanding_q + {4'd0, issue_q} - {4'd0, pop_keep};
-  assign issue_next = enabled_next && !truncate && (outstanding_next < STORE_DEPTH);
+  assign issue_next = enabled_next && !truncate && (outstanding_next < STORE_DEPTH) && !(SERIAL && issue_q);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -361,7 +367,7 @@ module sp_ctrl
     if (reset) begin
       in_ready_q <= 1'b0;
     end else begin
-      in_ready_q <= in_ready_next;
+      in_ready_q <= in_ready_next && !(SERIAL && accept);
     end
   end
 
@@ -375,6 +381,23 @@ module sp_ctrl
       phasor_valid_q <= {phasor_valid_q[PHASOR_LATENCY-2:0], issue_q};
     end
   end
+
+  // Odd sample of the beat popped last, waiting for the next advance
+  logic odd_q;
+
+  if (SERIAL) begin : g_serial
+    always_ff @(posedge lane_clk) begin
+      if (reset) begin
+        odd_q <= 1'b0;
+      end else if (advance) begin
+        odd_q <= pop_keep;
+      end
+    end
+  end else begin : g_parallel
+    assign odd_q = 1'b0;
+  end
+
+  assign lane_odd = odd_q;
 
   // Lane pipeline valids and flags
   always_ff @(posedge lane_clk) begin

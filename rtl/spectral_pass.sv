@@ -4,7 +4,9 @@
 // generator and one CORDIC per lane run ahead of the samples and park phasors
 // in a 16-entry store per lane, so a beat meets its phasor as it leaves the
 // input skid. From the accepting edge a beat takes six cycles to the output:
-// the input skid, five lane stages and the output skid.
+// the input skid, five lane stages and the output skid. With one lane the
+// lane and its CORDIC take the even and then the odd sample of each beat, so
+// a beat takes two cycles and reaches the output one cycle later.
 module spectral_pass
   import windermere_pkg::*;
 #(
@@ -38,8 +40,9 @@ module spectral_pass
   output logic        busy
 );
 
-  // Issue to store write: phase register, eight CORDIC stages, CORDIC output
-  localparam int PHASOR_LATENCY = 10;
+  // Issue to store write: phase register, eight CORDIC stages, CORDIC output,
+  // and at one lane the cycle of the odd phase
+  localparam int PHASOR_LATENCY = LANES == 1 ? 11 : 10;
 
   logic        phasor_clk;
   logic        lane_clk;
@@ -66,6 +69,7 @@ module spectral_pass
   logic [3:0]  phasor_read_address;
 
   logic        advance;
+  logic        lane_odd;
   logic        lane_valid;
   logic        lane_first;
   logic        lane_last;
@@ -106,6 +110,7 @@ module spectral_pass
 
   // Control
   sp_ctrl #(
+    .LANES(LANES),
     .PHASOR_LATENCY(PHASOR_LATENCY)
   ) u_ctrl (
     .clk(clk),
@@ -136,6 +141,7 @@ module spectral_pass
     .phasor_write_address(phasor_write_address),
     .phasor_read_address(phasor_read_address),
     .advance(advance),
+    .lane_odd(lane_odd),
     .lane_valid(lane_valid),
     .lane_first(lane_first),
     .lane_last(lane_last),
@@ -167,14 +173,19 @@ module spectral_pass
 
   // Lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [23:0] cordic_phase;
     logic [15:0] cordic_cosine;
     logic [15:0] cordic_sine;
     logic [15:0] cosine;
     logic [15:0] sine;
+    logic [31:0] lane_sample;
+    logic [15:0] lane_cosine;
+    logic [15:0] lane_sine;
+    logic [31:0] result;
 
     sp_cordic u_cordic (
       .clk(phasor_clk),
-      .phase(phase[lane]),
+      .phase(cordic_phase),
       .cosine(cordic_cosine),
       .sine(cordic_sine)
     );
@@ -193,11 +204,73 @@ module spectral_pass
     sp_lane u_lane (
       .clk(lane_clk),
       .advance(advance),
-      .sample(skid_data[32*lane +: 32]),
-      .cosine(cosine),
-      .sine(sine),
-      .result(lane_result[32*lane +: 32])
+      .sample(lane_sample),
+      .cosine(lane_cosine),
+      .sine(lane_sine),
+      .result(result)
     );
+
+    if (LANES == 1) begin : g_serial
+      // The CORDIC takes the even phase in the cycle after the issue and the
+      // odd phase one cycle later. The even phasor waits a cycle in a register
+      // and goes into u_even_fifo as the odd one goes into u_fifo.
+      logic        even_turn_q;
+      logic        odd_turn_q;
+      logic [23:0] odd_phase_q;
+      logic [15:0] even_cosine_q;
+      logic [15:0] even_sine_q;
+      logic [15:0] even_cosine;
+      logic [15:0] even_sine;
+      logic [31:0] odd_sample_q;
+      logic [15:0] odd_cosine_q;
+      logic [15:0] odd_sine_q;
+      logic [31:0] even_result_q;
+
+      always_ff @(posedge phasor_clk) begin
+        even_turn_q <= generator_issue;
+        odd_turn_q <= even_turn_q;
+        odd_phase_q <= phase[1];
+        even_cosine_q <= cordic_cosine;
+        even_sine_q <= cordic_sine;
+      end
+
+      assign cordic_phase = odd_turn_q ? odd_phase_q : phase[0];
+
+      sp_phasor_fifo u_even_fifo (
+        .clk(phasor_clk),
+        .write(phasor_write),
+        .write_address(phasor_write_address),
+        .write_cosine(even_cosine_q),
+        .write_sine(even_sine_q),
+        .read_address(phasor_read_address),
+        .read_cosine(even_cosine),
+        .read_sine(even_sine)
+      );
+
+      // The beat's odd sample and phasor are kept at the pop, since the skid
+      // and the store move on, and enter the lane at the next advance.
+      always_ff @(posedge lane_clk) begin
+        if (!lane_odd) begin
+          odd_sample_q <= skid_data[63:32];
+          odd_cosine_q <= cosine;
+          odd_sine_q <= sine;
+        end
+        if (advance) begin
+          even_result_q <= result;
+        end
+      end
+
+      assign lane_sample = lane_odd ? odd_sample_q : skid_data[31:0];
+      assign lane_cosine = lane_odd ? odd_cosine_q : even_cosine;
+      assign lane_sine = lane_odd ? odd_sine_q : even_sine;
+      assign lane_result = {result, even_result_q};
+    end else begin : g_parallel
+      assign cordic_phase = phase[lane];
+      assign lane_sample = skid_data[32*lane +: 32];
+      assign lane_cosine = cosine;
+      assign lane_sine = sine;
+      assign lane_result[32*lane +: 32] = result;
+    end
   end
 
   // Output skid (S6); the lanes advance on its registered ready

@@ -84,6 +84,15 @@ module windermere
   logic        ks_range_error;
   logic        ks_busy;
 
+  // A simulator that only warns at elaboration still stops at time 0
+  if (LANES < 1 || LANES > 2) begin : g_lanes_check
+    $fatal(1, "windermere: LANES is %0d, but only 1 and 2 are built", LANES);
+
+    initial begin
+      $fatal(1, "windermere: LANES is %0d, but only 1 and 2 are built", LANES);
+    end
+  end
+
   // Core reset
   reset_sync u_core_reset_sync (
     .clk(clk),
