@@ -12,6 +12,8 @@ SYNTH ?= gatesyn
 SYNTH_SCRIPT := $(ROOT_DIR)/tools/synth.tcl
 LAYOUT ?= laypnr
 LAYOUT_FLAGS ?= -no_init -no_splash -threads $(THREADS) -exit
+LAYOUT_HOOK ?= $(ROOT_DIR)/tools/layout_hook.tcl
+export LAYOUT_HOOK
 IMAGE ?= openroad
 IMAGE_FLAGS ?= -no_init -no_splash -threads $(THREADS) -exit
 KLAYOUT ?= klayout
