@@ -82,6 +82,11 @@ proc open_stage {name {corners slow}} {
     }
     read_sdc {*}$mode $::sdc_file
     source $::platform_dir/setRC.tcl
+
+    # Settings of the layout tool itself
+    if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+        source $::env(LAYOUT_HOOK)
+    }
 }
 
 # Electrical repair with the test inputs free
