@@ -143,6 +143,7 @@ module keystone_pass
 
   // Coefficient access
   logic                  access_hold;
+  logic                  access_select;
   logic                  access_read;
   logic                  access_write;
   logic [6:0]            access_phase;
@@ -177,6 +178,7 @@ module keystone_pass
     .coef_refused(coef_refused),
     .coef_read_taps(coef_read_taps),
     .access_hold(access_hold),
+    .access_select(access_select),
     .access_read(access_read),
     .access_write(access_write),
     .access_phase(access_phase),
@@ -409,7 +411,7 @@ module keystone_pass
         .clock_need(issue || coef_request),
         .read_enable(read_valid || (access_read && lane == 0)),
         .write_enable(access_write),
-        .address(access_hold ? access_phase : read_phase[lane]),
+        .address(access_select ? access_phase : read_phase[lane]),
         .write_data({16'd0, access_taps[48*half +: 48]}),
         .read_q(coef_data[lane][half])
       );

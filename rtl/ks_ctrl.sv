@@ -32,6 +32,7 @@ module ks_ctrl
   output logic        coef_refused,
   output logic [23:0] coef_read_taps,
   output logic        access_hold,
+  output logic        access_select,
   output logic        access_read,
   output logic        access_write,
   output logic [6:0]  access_phase,
@@ -130,6 +131,10 @@ module ks_ctrl
   end
 
   assign access_hold = request_q || step_q != 3'd0;
+
+  // A refused request holds the reader but leaves the macro address alone,
+  // since a read issued in the cycle before it still loads its address.
+  assign access_select = accept || step_q != 3'd0;
   assign access_read = accept && !write_q;
   assign access_write = accept && write_q;
   assign access_phase = phase_q;
