@@ -76,7 +76,7 @@ signoff: synth route gds checks vt-share flow-results four-state scan-shift idle
 
 # The test command of the README and of CI. Every step runs, except that a
 # failed synthesis or placement stops the steps that need its result.
-CI_STEPS := model-check bench mutants coverage four-state four-state-bad synth layout checks check-floorplan-bad check-outline-bad early route flow-results flow-results-bad vt-share vt-share-bad scan-shift scan-shift-bad idle-ratio idle-ratio-bad views views-check-bad slices-check-bad equivalence equivalence-bad
+CI_STEPS := model-check bench mutants coverage four-state four-state-bad bench-lanes1 bench-lanes1-bad synth layout checks check-floorplan-bad check-outline-bad early route flow-results flow-results-bad vt-share vt-share-bad scan-shift scan-shift-bad idle-ratio idle-ratio-bad views views-check-bad slices-check-bad equivalence equivalence-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -67,6 +67,7 @@
     "files": [
       "model/windermere_model.sv",
       "tb/windermere_tb_pkg.sv",
+      "tb/gate_idle_checker.sv",
       "tb/windermere_scoreboard.sv",
       "tb/ahb_master.sv",
       "tb/stream_source.sv",

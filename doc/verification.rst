@@ -9,8 +9,10 @@ model (``model/windermere_model.sv``), and every register read, response,
 wait state, event and ``irq`` level is compared with what the bench knows of
 the block at that moment.
 
-The design is instantiated once as ``dut`` with its default parameters. The
-bench drives every top port, does not reach inside the design, and writes no
+The design is instantiated once as ``dut``. The default build gives it no
+parameter, because a flat netlist has none, and so builds it with two lanes.
+The one-lane build is described below (see One-lane runs). The bench drives
+every top port, does not reach inside the design, and writes no
 files. The same runs serve the RTL, the synthesized netlist and the routed
 netlist, from a random start state or from all ones.
 
@@ -31,6 +33,10 @@ file                             contents
 ``tb/stream_source.sv``          AXI4-Stream source with random gaps
 ``tb/stream_sink.sv``            AXI4-Stream sink with random or held-low ready, and
                                  the rule that an offered beat never changes
+``tb/gate_idle_checker.sv``      idle check of the branch clock gates, armed by
+                                 ``+idle_gates``
+``tb/gate_idle_bind.sv``         binds the idle check into the gate cells and macros,
+                                 for the second bench only
 ================================ ==================================================
 
 ``clk`` runs at the period given by ``+period_ns`` (0.709 ns by default) and
@@ -144,9 +150,11 @@ when no beat or transfer moves for 20,000 clk cycles while work is pending.
      - random table with pipelined writes, read-back of all 512 words, staged
        words written to another phase, accesses with KS_ENABLE set (idle, in
        mid-frame, and with SP_ENABLE clear) and with a keystone beat held in
-       flight after an abort
+       flight after an abort, then one access to each of the 512 words while
+       both passes stream at full rate (N = 64, M = 16)
      - sign extension on read, ERROR and COEF_ACCESS_ERROR with the table
-       unchanged, keystone output with the new table after hunting again
+       unchanged, keystone output with the new table after hunting again,
+       every keystone beat exact while accesses are refused
      -
    * - reconfigure
      - commit between frames after the phasors are parked (p0 a quarter turn
@@ -203,6 +211,29 @@ when no beat or transfer moves for 20,000 clk cycles while work is pending.
        coefficient table kept, traffic after each reset
      - finding 1
 
+A coefficient access that the core refuses ends with ERROR and has no other
+effect on the pass (*Windermere-RVP interface*, section Coefficient window).
+The last part of the ``coefficients`` run checks this under load. Both passes
+stream frames of N = 64 and M = 16 at full rate while the bench reads or
+writes each of the 512 words of the window once, in the order 37k modulo 512,
+with 0 to 5 idle hclk cycles between accesses. Every read, and every write of
+the fourth word of a phase, goes to the core and must get ERROR. A write of
+another word goes to the staging register and must complete with OKAY. Since
+the phase between the two clocks keeps moving, the refused requests reach the
+core at every offset from the keystone reader's issues, and every ``ks_out``
+beat must still match the model. Four phases that took a refused write are
+read back at the end.
+
+This part catches an RTL fault in which a refused request switched the
+coefficient macros' address to the access phase for one cycle, so a read
+issued in the cycle before it loaded the wrong phase. On the RTL with that
+fault the run fails at the first keystone frame of this part with a
+``ks_out`` mismatch for seeds 1 to 14 in Verilator, and for seeds 1 to 3 at
+one lane in the four-state simulator. The other ten runs pass on that RTL
+(seed 1, Verilator). On the current RTL the run passes with the same seeds.
+The part adds 15 us of simulated time to the run (22 us before, 37 us after)
+and about 0.5 s in Verilator.
+
 Figures
 -------
 
@@ -232,21 +263,71 @@ figure                       measured as                                  limit
                              AHB traffic
 ============================ ============================================ =====
 
+One-lane runs
+-------------
+
+A block built with ``LANES`` = 1 has one lane in each pass, which takes the
+two samples of a beat in turn. The ports, the beats, the registers and the
+results are those of the two-lane block, so the same scoreboard and model
+check it. What changes is the pace. Each input port rests in the cycle after
+every edge that takes a beat, so a chirp of 512 samples takes 512 cycles. The
+coefficient window keeps its addresses and rules, and a write of the fourth
+word of a phase loads the one coefficient pair that exists.
+
+The bench builds the design at one lane when the macro ``BENCH_LANES_1`` is
+defined. It then sets ``LANES`` = 1 on ``dut``, raises the limit of both
+chirp-cycle figures to 512 and checks in every run that ``spec_in_tready`` and
+``ks_in_tready`` are low in the cycle after an accepted beat. The latency
+limits stay at 8 and 12 cycles, and both latencies are measured as at two
+lanes. For the keystone pass that gives the cycles from the first of the two
+reads of a beat.
+
+``make bench-lanes1`` runs all eleven runs at one lane in the four-state
+simulator with seed 1. It fails unless every run ends in ``BENCH PASS`` and
+prints the workload's figures. The eleven runs take about a minute together.
+``make bench-lanes1-bad`` runs the one-lane workload on three broken copies of
+the RTL and fails unless each ends in the expected ``BENCH FAIL``. In the
+first the keystone pass swaps the two samples of every output beat, and in the
+other two the keystone or the spectral input port takes a beat on every edge.
+
+The workload's figures at both sizes come from the workload run in the
+four-state simulator with seed 1, with and without ``BENCH_LANES_1``:
+
+=========================== ========= ======== =================
+figure                      two lanes one lane limit at one lane
+=========================== ========= ======== =================
+``spectral_chirp_cycles``   256       512      512
+``keystone_chirp_cycles``   256       512      512
+``spectral_latency_cycles`` 6         7        8
+``keystone_latency_cycles`` 8         9        12
+``load_start_ns``           5204.8    6293.1
+``load_end_ns``             10640.7   17174.1
+=========================== ========= ======== =================
+
+The one-lane build has been run on the RTL only. Sign-off, coverage, the
+mutants and the netlist runs use the default build, so they cover two lanes
+alone.
+
 Running
 -------
 
 The bench needs the RTL, the macro models in ``rtl/macro_models/``, a model of
 the clock-gate cell ``ICGx1_ASAP7_75t_R``, the reference model and the files
-in ``tb/``, with ``model/windermere_model.sv``, ``tb/windermere_tb_pkg.sv`` and
+in ``tb/`` but ``tb/gate_idle_bind.sv``, with ``model/windermere_model.sv``,
+``tb/windermere_tb_pkg.sv``, ``tb/gate_idle_checker.sv`` and
 ``tb/windermere_scoreboard.sv``  ahead of the other bench files. With Verilator::
 
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal \
         --top-module windermere_tb -o windermere_tb \
         ICG_MODEL.v rtl/windermere_pkg.sv rtl/compressor_pkg.sv rtl/*.sv \
         rtl/macro_models/*.sv model/windermere_model.sv \
-        tb/windermere_tb_pkg.sv tb/windermere_scoreboard.sv tb/ahb_master.sv \
+        tb/windermere_tb_pkg.sv tb/gate_idle_checker.sv \
+        tb/windermere_scoreboard.sv tb/ahb_master.sv \
         tb/stream_source.sv tb/stream_sink.sv tb/windermere_tb.sv
     obj_dir/windermere_tb +test=workload +period_ns=0.709
+
+Adding ``tb/gate_idle_bind.sv`` to the list and ``+idle_gates`` to the
+workload run gives the idle gate run of the second bench.
 
 The kit's model of the clock-gate cell is written with a UDP latch, which
 Verilator does not take, so a Verilator run needs a behavioural model of the
@@ -277,14 +358,34 @@ Not covered
 * Findings 10 to 12 of the design review concern placement, slicing and hold
   and are covered by the layout checks, not by the bench.
 
-* Clock gating. The bench cannot tell a closed branch gate from an open one,
-  so a gate enable stuck at 1 changes only power. Two of the mutants drawn in
-  the CI run were of this kind (a window bank's gate enable stuck at 1) and
-  survived. No better test at the ports can catch them. The idle-ratio run
-  (``make idle-ratio``) prints how many of the 25 branch gates stay closed in
-  the idle window, but it fails only on the ratio, and one bank gate stuck open
-  would add about 0.3 mW (an estimate, not run), which still passes. So these
-  mutants stay uncaught, and the count of closed gates is read by hand.
+* Clock gating. At its ports the bench cannot tell a closed branch gate from
+  an open one, so a gate enable stuck at 1 changes only power. A second bench
+  in the sign-off configuration checks the gates directly. It is the main
+  bench with ``tb/gate_idle_bind.sv`` added, which binds ``gate_idle_checker``
+  (``tb/gate_idle_checker.sv``) to every ``ICGx1_ASAP7_75t_R`` cell and to the
+  clock pin of every window and coefficient macro, and it runs the workload
+  with ``+idle_gates``. The run fails and names the instance if any of them
+  sees a rising clock edge in the 2.1 us idle window. It also fails unless it
+  finds the 20 macros, each clocked before the window, and the 25 gate cells,
+  each seeing the free clock in it, so a lost binding cannot pass. Sign-off
+  rejects a main bench that reaches inside the design, and it counts a second
+  bench for coverage and mutants only, neither at a release nor on the
+  netlists. In a sign-off mutants run on the run 13 RTL with this bench, the
+  two window bank enable mutants that had survived (banks 2 and 13 stuck at 1)
+  were caught by this run. That gives 30 of 30 and 20 of 20, against 29 and 19
+  for the main bench alone, which is what counts at a release. The fault
+  ``tests/faults/bank_gate_open.patch`` holds the gate of bank 3 open. The
+  main bench passes it and the idle gate run fails it, so the faults check of
+  sign-off plants it and runs the mutants step, whose clean run must fail.
+
+  On a flat netlist the gate cells are merged into the top module, so the
+  check finds no cell there and watches the 20 macro clock pins alone. The
+  five gates with no macro behind them (phasor, spectral lanes, keystone
+  writer, reader and lanes) then go unchecked. We ran the check once on the
+  synthesized and routed netlists of run 13, with the binding put into the
+  main bench of a scratch copy, from three random starts and from all ones,
+  and every macro branch stayed closed. The gate-level check of sign-off does
+  not run the second bench, so this is not repeated there.
 
 Scan shift and idle power
 -------------------------

@@ -163,3 +163,18 @@ reason = "in test_mode the reset synchronizers pass the reset ports straight thr
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ transfers are served alike, and so are IDLE and BUSY, so only htrans[1] decides a transfer"
+
+# Idle clock gates. The main bench may not bind into the design, so a second
+# bench does. Its files are the main bench's and tb/gate_idle_bind.sv, and
+# must follow that list.
+[[extra_bench]]
+top = "windermere_tb"
+files = ["model/windermere_model.sv", "tb/windermere_tb_pkg.sv", "tb/gate_idle_checker.sv", "tb/gate_idle_bind.sv", "tb/windermere_scoreboard.sv", "tb/ahb_master.sv", "tb/stream_source.sv", "tb/stream_sink.sv", "tb/windermere_tb.sv"]
+plusargs = ["+test=workload +idle_gates"]
+
+# Only the idle gate run sees this fault. The bench check never runs an extra
+# bench, so the mutants step stands in, whose clean run then fails.
+[[fault]]
+patch = "tests/faults/bank_gate_open.patch"
+command = "make mutants SIGNOFF_CORES=4"
+says = "BENCH FAIL clock edges in the idle window"

@@ -77,7 +77,13 @@ module windermere_tb;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
+  // The default build passes no parameter, so the same bench takes a flat
+  // netlist whose top has none.
+`ifdef BENCH_LANES_1
+  windermere #(.LANES(1)) dut (
+`else
   windermere dut (
+`endif
     .clk(clk),
     .hclk(hclk),
     .rst_n(rst_n),
@@ -275,6 +281,21 @@ module windermere_tb;
         sb.spectral_output(spec_out_tdata, spec_out_tlast, spec_out_tuser, spec_out_tready);
       if (ks_out_tvalid === 1'b1)
         sb.keystone_output(ks_out_tdata, ks_out_tlast, ks_out_tuser, ks_out_tready);
+    end
+  end
+
+  // At one lane each input port rests in the cycle after an edge that takes a beat
+  if (DUT_LANES == 1) begin : g_input_rest
+    bit spec_taken = 0;
+    bit ks_taken = 0;
+
+    always @(negedge clk) begin
+      if (stream_judge && spec_taken && spec_in_tready !== 1'b0)
+        bench_fail("spec_in_tready high in the cycle after an accepted beat");
+      if (stream_judge && ks_taken && ks_in_tready !== 1'b0)
+        bench_fail("ks_in_tready high in the cycle after an accepted beat");
+      spec_taken = spec_in_tvalid === 1'b1 && spec_in_tready === 1'b1;
+      ks_taken = ks_in_tvalid === 1'b1 && ks_in_tready === 1'b1;
     end
   end
 
@@ -673,7 +694,9 @@ module windermere_tb;
     // Idle, configured and enabled
     wait_cycles(20);
     idle_start = $realtime;
+    gate_idle::open_window();
     #2100.0;
+    gate_idle::close_window();
     idle_end = $realtime;
 
     sp_chirp_cycles = 0;
@@ -696,12 +719,12 @@ module windermere_tb;
     $display("FIGURE load_end_ns %0.1f", load_end);
     $display("FIGURE idle_start_ns %0.1f", idle_start);
     $display("FIGURE idle_end_ns %0.1f", idle_end);
-    if (sp_chirp_cycles > 256 || ks_chirp_cycles > 256)
-      bench_fail("chirp cycles above 256");
-    if (sb.sp_latency_max > 8)
-      bench_fail("spectral latency above 8 cycles");
-    if (sb.ks_latency_max > 12)
-      bench_fail("keystone latency above 12 cycles");
+    if (sp_chirp_cycles > CHIRP_CYCLES_LIMIT || ks_chirp_cycles > CHIRP_CYCLES_LIMIT)
+      bench_fail($sformatf("chirp cycles above %0d", CHIRP_CYCLES_LIMIT));
+    if (sb.sp_latency_max > SPECTRAL_LATENCY_LIMIT)
+      bench_fail($sformatf("spectral latency above %0d cycles", SPECTRAL_LATENCY_LIMIT));
+    if (sb.ks_latency_max > KEYSTONE_LATENCY_LIMIT)
+      bench_fail($sformatf("keystone latency above %0d cycles", KEYSTONE_LATENCY_LIMIT));
     if (load_end - load_start < 2000.0)
       bench_fail("full-load window shorter than 2 us");
   endtask
@@ -919,6 +942,9 @@ module windermere_tb;
     set_t off;
     ahb_response_t r;
     logic [11:0] taps[8];
+    int word;
+    bit write;
+    int written[$];
     start(30.0);
     u_ahb.idle_percent = 10;
     load_coefficients(1);
@@ -993,6 +1019,33 @@ module windermere_tb;
     drain();
     u_ahb.idle_percent = 0;
     read_coefficients(120, 127);
+
+    // Refused accesses while the keystone pass streams. Every word of the
+    // window is read or written once, 0 to 5 idle hclk cycles apart, so the
+    // requests meet the reader's issues at every offset.
+    s = base_set(32, 16);
+    keystone_scale(s, 1);
+    configure(s);
+    set_stream_rates(0, 100);
+    for (int k = 0; k < 512; k++) begin
+      word = k * 37 % 512;
+      write = $urandom_range(1);
+      if (u_ks_source.pending() < 512)
+        push_frames(32, 16, 1, 1);
+      repeat ($urandom_range(5))
+        @(posedge hclk);
+      if (write && word % 4 != 3)
+        transfer(1, COEF_BASE + 12'(word * 4), $urandom, 3'd2, EXPECT_OKAY, WAITS_NONE, r);
+      else
+        transfer(write, COEF_BASE + 12'(word * 4), $urandom, 3'd2, EXPECT_ERROR, WAITS_ANY, r);
+      if (write && word % 4 == 3)
+        written.push_back(word / 4);
+    end
+    drain();
+    expect_event(COEF_ACCESS_ERROR, 1);
+    clear_events();
+    for (int i = 0; i < 4 && i < written.size(); i++)
+      read_coefficients(written[i], written[i]);
   endtask
 
   //--------------------------------------------------------------------------

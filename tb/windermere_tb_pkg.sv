@@ -2,6 +2,18 @@
 `timescale 1ns/1ps
 package windermere_tb_pkg;
 
+  // Lanes of the design under test
+`ifdef BENCH_LANES_1
+  localparam int DUT_LANES = 1;
+`else
+  localparam int DUT_LANES = 2;
+`endif
+
+  // Limits of the timing figures
+  localparam int CHIRP_CYCLES_LIMIT = 512 / DUT_LANES;
+  localparam int SPECTRAL_LATENCY_LIMIT = 8;
+  localparam int KEYSTONE_LATENCY_LIMIT = 12;
+
   // Register map
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] COMMIT = 12'h004;
