@@ -432,11 +432,13 @@ early clock and leaves little time for enable logic. There are no leaf gates.
 Registers with enables hold their value through a multiplexer, since synthesis
 runs without clock-gate inference.
 
-The gates sit high in the tree but not near its root buffer. The placer puts
-each gate beside the registers it clocks (within 15 um of their centroid on
-run 13), and the tree builder then reaches it through the free tree, mostly
-four buffers below the clk port, while their registers sit seven to nine
-buffers deep. At TT a gate's clock arrives about 130 ps after the port and its
+The gates sit high in the tree but not near its root buffer. The flow starts
+every gate at the root, and the tree builder moves each one towards the
+registers it clocks (within 15 um of their centroid on run 13). It reaches the
+gate through the free tree, mostly four buffers below the clk port, while the
+gate's registers sit seven to nine buffers deep. Held at the root, the SRAM
+branches grew long and their offsets spread from 16 to 88 ps at FF, which cost
+744 hold buffers on the SRAM inputs. At TT a gate's clock arrives about 130 ps after the port and its
 registers' about 260 ps, so the gate is early, as planned, while its gated
 branch stays short and local. Placing the gates at the root buffer instead would give each of
 them a long gated branch across the core and would save little: on run 13 the
