@@ -386,20 +386,21 @@ testbench's workload run at ``LANES`` = 1 (``make bench-lanes1``, which runs
 all eleven runs of the bench at one lane in the simulator). Sign-off runs the
 bench at two lanes only.
 
-Synthesis was run at both sizes on this revision's RTL, at the slow corner
-with the flow's settings. At ``LANES`` = 2 it gives the netlist of run 13 byte
-for byte. At one lane it gives 50,222 cells, against an estimate of about
-50,000. No layout has been built at one lane, so its timing after placement
-and routing is unknown.
+Synthesis was run at both sizes on the RTL of run 14 (commit 603bc04 and
+later), at the slow corner with the flow's settings. At one lane it gives
+50,256 cells, against an estimate of about 50,000. The one-lane RTL changed no
+gate of the two-lane netlist (synthesis gave run 13's netlist byte for byte
+before the coefficient address fix). No layout has been built at one lane, so
+its timing after placement and routing is unknown.
 
 ================================= ========== ==========
-synthesis                         LANES = 2  LANES = 1
+synthesis (run 14's RTL)          LANES = 2  LANES = 1
 ================================= ========== ==========
-cells                             70,347     50,222
+cells                             69,460     50,256
 registers                         13,463     10,805
 macros                            20         18
-area with macros (um2)            22,628     19,049
-worst setup slack at SS (ps)      -213       -137
+area with macros (um2)            22,579     19,048
+worst setup slack at SS (ps)      -118       -198
 ================================= ========== ==========
 
 The worst path lies in a CORDIC stage at both sizes. At two lanes the layout
@@ -434,33 +435,34 @@ runs without clock-gate inference.
 
 The gates sit high in the tree but not near its root buffer. The flow starts
 every gate at the root, and the tree builder moves each one towards the
-registers it clocks (within 15 um of their centroid on run 13). It reaches the
-gate through the free tree, mostly four buffers below the clk port, while the
-gate's registers sit seven to nine buffers deep. Held at the root, the SRAM
-branches grew long and their offsets spread from 16 to 88 ps at FF, which cost
-744 hold buffers on the SRAM inputs. At TT a gate's clock arrives about 130 ps after the port and its
-registers' about 260 ps, so the gate is early, as planned, while its gated
-branch stays short and local. Placing the gates at the root buffer instead would give each of
-them a long gated branch across the core and would save little: on run 13 the
-free wires that lead only to gates take 0.08 mW in idle (the idle-ratio run of
-run 13, split below).
+registers it clocks. On run 14, 24 of the 25 gates ended within 16 um of
+their registers' centroid (bank 0's 42 um from registers spread over 161 um).
+The tree reaches a gate through the free tree, four or five buffers below the
+clk port, while the gate's registers sit seven to ten buffers deep. At TT a
+gate's clock arrives about 135 ps after the port and its registers' about
+268 ps, so the gate is early, as planned, while its gated branch stays short
+and local. Held at the root, the SRAM branches grew long and their offsets
+spread from 16 to 88 ps at FF, which cost 744 hold buffers on the SRAM inputs.
+Placing the gates at the root buffer would save little in any case: on run 14
+the free wires that lead only to gates take 0.09 mW in idle (the idle-ratio
+run of run 14, split below).
 
 ============================================== ======= ========= =========
-idle power at TT on run 13 (standard cells)    cells   mW        share
+idle power at TT on run 14 (standard cells)    cells   mW        share
 ============================================== ======= ========= =========
-clk root tree, wires leading only to gates     4       0.077     1.3%
-clk root tree, rest                            201     1.961     34.4%
-registers on the ungated clk root              1,674   2.958     51.8%
-hclk domain (tree, registers, logic)           2,593   0.520     9.1%
-gated branches (gates, trees, registers)       11,485  0.046     0.8%
-data logic                                     66,382  0.147     2.6%
-total                                          82,339  5.708     100%
+clk root tree, wires leading only to gates     6       0.089     1.6%
+clk root tree, rest                            100     1.619     29.4%
+registers on the ungated clk root              1,674   2.987     54.3%
+hclk domain (tree, registers, logic)           2,608   0.515     9.4%
+gated branches (gates, trees, registers)       11,499  0.048     0.9%
+data logic                                     65,796  0.247     4.5%
+total                                          81,683  5.505     100%
 ============================================== ======= ========= =========
 
 Idle power is therefore the free part of clk and the hclk domain. At full load
-the same database takes 65.476 mW, so idle is 8.72% of it. The clk root tree
-costs the same in both windows (2.037 mW), and the gated branches rise from
-0.05 to 32.5 mW.
+the same database takes 66.535 mW, so idle is 8.27% of it. The clk root tree
+costs the same in both windows (1.708 mW), and the gated branches rise from
+0.05 to 33.4 mW.
 
 A window bank's enable register is the one place where a port reaches a gate
 enable. The writer takes a beat from the input skid in the cycle after the
@@ -474,10 +476,11 @@ would then wait a cycle before its write, and the writer would have to check
 the gate's state before each write. Steady streaming would keep its rate, but
 the pass would lose a cycle at every gap, so we keep the port term. The path
 has the stream's 429 ps inside the block (709 ps less the 280 ps outside),
-counted from the clock's arrival at the port registers. It passes eight cells,
-of which the longest (92 ps) drives the wire from the input logic to the bank,
-and a 31 ps hold buffer sits at its end (run 13's worst setup path at SS,
-+9.5 ps).
+counted from the clock's arrival at the port registers. On run 14 it takes
+309 ps through ten cells (port buffer, inverter pairs that fan the handshake
+out to the sixteen banks, and the need logic), and the bank's enable register
+is clocked 55 ps earlier than the register that the port budget counts from.
+It is the block's worst setup path at SS, with 9.5 ps in hand.
 
 Both macros have only a typical timing view, which sign-off derates by 10%.
 Their inputs need 55 ps of hold at every corner. We build the macro branch of

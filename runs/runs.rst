@@ -151,6 +151,46 @@ decaps.
      - 0
      - 25,176
      - ``signoff_fourth.rst``
+   * - 14a
+     - RTL 603bc04 (coefficient address fix), flow as run 13
+     - eco
+     - -12.6
+     - n/a
+     - +9.9 (worst of both corners)
+     - not kept
+     - 0
+     - n/a
+     - ``coefficient_fix.rst``
+   * - 14b
+     - as 14a, bank enable registers clocked later
+     - eco
+     - -8.9
+     - -18.1
+     - +10.0 (worst of both corners)
+     - not kept
+     - 0
+     - 25,190
+     - ``coefficient_fix.rst``
+   * - 14c
+     - as 14b, repair setting of 20
+     - eco
+     - +0.2
+     - 0
+     - +9.8 (worst of both corners)
+     - not kept
+     - 0
+     - 25,249
+     - ``coefficient_fix.rst``
+   * - 14
+     - RTL 603bc04, flow 5df05f6 (repair setting of 20)
+     - eco
+     - +5.3
+     - 0
+     - +10.2 (worst of both corners)
+     - 64 gcell edges one track over the reserve, none over capacity
+     - 0
+     - 25,286
+     - ``coefficient_fix.rst``, ``signoff_fifth.rst``
 
 Synthesis of the RTL at commit e78e2d0 gave 70,347 cells, of which 13,463 are
 registers, and 22,628 um2 including 12,680 um2 of SRAM. Its own estimate
@@ -176,6 +216,12 @@ in ``signoff/pending`` as ``flow_setup`` until run 11, whose record is
 
 
 Runs 12 and 13 are recorded in ``signoff_fourth.rst``. Run 13, built by
-``make`` from commit 890814b, is the signed-off layout (SIGNOFF PASS). The file
-``signoff.csv`` is generated: ``signoff run --record`` writes it, last on run 13,
-and later whole runs compare their main figures with it.
+``make`` from commit 890814b, was signed off (SIGNOFF PASS) before the
+coefficient address fault was found. The file ``signoff.csv`` is generated:
+``signoff run --record`` writes it, and later whole runs compare their main
+figures with it.
+
+Runs 14a to 14c and 14 lay out the RTL with the coefficient address fix
+(``coefficient_fix.rst``). Run 14, built by ``make signoff`` from a clean
+checkout of commit 5df05f6, is the signed-off layout; its whole sign-off run
+is recorded in ``signoff_fifth.rst`` and wrote ``signoff.csv``.
