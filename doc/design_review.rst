@@ -8,7 +8,7 @@ Every case below was fixed in the plan or the specification before the unit
 concerned was written. The last column names the bench run (``+test=NAME``)
 or the layout run (numbered as in the run table of ``runs/``) that covers the
 case. Every bench run named here passes, and every layout figure comes from
-sign-off's whole run on run 13 unless the row says otherwise.
+sign-off's whole run on run 14 unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -63,22 +63,22 @@ sign-off's whole run on run 13 unless the row says otherwise.
      - high
      - Spectral S2 holds six levels of 3:2 compression (about 860 ps) and keystone K4 fits only in SLVT.
      - No stage holds more than three levels or one add. The spectral pass takes 6 cycles and the keystone pass 8.
-     - setup at SS on run 13: +9.5 ps, with the worst CORDIC stage at +19.4 ps and the worst keystone tree stage at +18.9 ps; ``workload`` latency figures (6 and 8)
+     - setup at SS on run 14: +9.5 ps, with the worst CORDIC stage at +18.2 ps and the worst keystone tree stage at +20.3 ps (``runs/signoff_sixth.rst``); ``workload`` latency figures (6 and 8)
    * - 10
      - high
      - The spectral pass was given 3,120 um2 for about 4,000 um2 of cells.
      - Keystone pins and logic move to the south end of the west edge, and the spectral pass takes the strip from y = 60 um and the area above the west columns.
-     - run 13 routes with no router violation and none of its gcell edges over the real track count; its picture is ``doc/layout.png``. No density map is kept.
+     - run 14 routes with no router violation and none of its gcell edges over the real track count; its picture is ``doc/layout.png``. No density map is kept.
    * - 11
      - medium
      - 28 slice columns side by side (37.8 um) do not fit the 29 um of usable spine.
      - The slice script places the columns in tiers: the tap band at the stack centre and the adder-tree bands above it.
-     - slice check on the routed database of run 13: 3,412 registers in 94 columns, none moved (runs 2 to 7 missed the tap band, whose register names had changed; see ``tap_band.rst``)
+     - slice check on the routed database of run 14: 3,412 registers in 94 columns, none moved (runs 2 to 7 missed the tap band, whose register names had changed; see ``tap_band.rst``)
    * - 12
      - medium
      - The early macro clock was sized at SS and falls about 15 ps short of the macro hold at FF.
      - The offset is sized at FF (about 45 ps there, 75 ps at SS), and K0 pays for it.
-     - run 13: SRAMs clocked about 51 ps before their bank's flops at FF, hold at FF +7.3 ps for the whole block (no macro input among the ten worst hold paths), 4 hold buffers on 2 of the 1,476 macro inputs
+     - run 14: hold at FF +7.9 ps for the whole block, with no macro input among the ten worst hold paths, and 1 hold buffer on 1 of the 1,476 macro inputs (run 13: SRAMs clocked about 51 ps before their bank's flops at FF)
    * - M
      - medium
      - The kit's model of fakeram_256x64 ORs write data into the old word, and fakeram7_128x64 has no model.
@@ -98,4 +98,4 @@ sign-off's whole run on run 13 unless the row says otherwise.
      - medium
      - The partner's reset asserts asynchronously into running synchronous logic, so one flop of a pair can clear and the other not, giving a false request.
      - The partner-reset synchronizer is followed by two plain flops before any logic uses it, and the toggle synchronizers have three flops.
-     - ``reset_sweep`` (each reset at 16 phases against the other clock); the ``crossings`` check of sign-off, which passes on run 13
+     - ``reset_sweep`` (each reset at 16 phases against the other clock); the ``crossings`` check of sign-off, which passes on run 14

@@ -52,4 +52,4 @@ against 11.4% (limit 28%).
 
 Sign-off's timing alone (``--only slack,electrical``) on the layout of run 14
 gave +9.5 ps of setup at SS and +7.9 ps of hold at FF before the whole run
-(see ``signoff_fifth.rst``). The TNS of 14a was not kept.
+(see ``signoff_sixth.rst``). The TNS of 14a was not kept.

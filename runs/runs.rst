@@ -190,7 +190,7 @@ decaps.
      - 64 gcell edges one track over the reserve, none over capacity
      - 0
      - 25,286
-     - ``coefficient_fix.rst``, ``signoff_fifth.rst``
+     - ``coefficient_fix.rst``, ``signoff_sixth.rst``
 
 Synthesis of the RTL at commit e78e2d0 gave 70,347 cells, of which 13,463 are
 registers, and 22,628 um2 including 12,680 um2 of SRAM. Its own estimate
@@ -224,4 +224,4 @@ figures with it.
 Runs 14a to 14c and 14 lay out the RTL with the coefficient address fix
 (``coefficient_fix.rst``). Run 14, built by ``make signoff`` from a clean
 checkout of commit 5df05f6, is the signed-off layout; its whole sign-off run
-is recorded in ``signoff_fifth.rst`` and wrote ``signoff.csv``.
+is recorded in ``signoff_sixth.rst`` and wrote ``signoff.csv``.
