@@ -225,3 +225,6 @@ Runs 14a to 14c and 14 lay out the RTL with the coefficient address fix
 (``coefficient_fix.rst``). Run 14, built by ``make signoff`` from a clean
 checkout of commit 5df05f6, is the signed-off layout; its whole sign-off run
 is recorded in ``signoff_sixth.rst`` and wrote ``signoff.csv``.
+The release run on a clean checkout of the tag ``v1.0`` rebuilt run 14's
+layout byte for byte and passed the whole sign-off with the release bars
+(``release.rst``).

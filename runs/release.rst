@@ -1,0 +1,27 @@
+Release run (release 1.0, tag v1.0)
+===================================
+
+The release run was ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone
+of the tag ``v1.0`` (commit 77b219c), beside the locked limits, into an empty
+build folder. It built the block from synthesis to GDS, ran the project's own
+checks, wrote the hand-off views, ran the whole sign-off with the release bars
+and read every view back. It took 72 minutes and passed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 527 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS windermere: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The routed DEF is byte for byte that of run 14, and the record check found
+every main figure within 2% of ``signoff.csv`` (written by run 14). The
+figures are therefore those of ``signoff_sixth.rst``: setup +9.5 ps at SS,
+hold +7.9 ps at FF, 149.7 mW, 69,440 cells as sign-off counts them, a die of
+40,320 um2. The project's own checks gave the same results as on run 14 (idle
+ratio 8.27%, SLVT 19.0%, 3,412 slice registers in 94 columns with none moved,
+the scan shift through all eight chains), and ``views-check`` passed all five
+views.
+
+At a release a second bench does not count, so the mutants and coverage
+figures that bind are the main bench's: 29 of 30 and 19 of 20 mutants, 100%
+of lines and 99.7% of branches.

@@ -23,8 +23,9 @@ rest not applicable), with the project's own checks and the read-back of every
 hand-off view passing on the same routed database. Later commits up to the tag
 change only documents and the sign-off record, so `make` builds the same
 layout from the tag. The release run, `make signoff SIGNOFF_FLAGS=--release` on
-a clean checkout of the tag, gets its record in `runs/release.rst` in the
-commit after the tag. Nothing stands in the pending list.
+a clean checkout of the tag, ended in SIGNOFF PASS (30 passed, lock and record
+judged, every figure within 2% of run 14's record) and is recorded in
+[runs/release.rst](runs/release.rst). Nothing stands in the pending list.
 
 ## Targets and results
 
