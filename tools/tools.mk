@@ -14,6 +14,8 @@ LAYOUT ?= laypnr
 LAYOUT_FLAGS ?= -no_init -no_splash -threads $(THREADS) -exit
 LAYOUT_HOOK ?= $(ROOT_DIR)/tools/layout_hook.tcl
 export LAYOUT_HOOK
+PORT_REPAIR_HOOK ?= $(ROOT_DIR)/tools/port_repair_hook.tcl
+export PORT_REPAIR_HOOK
 IMAGE ?= openroad
 IMAGE_FLAGS ?= -no_init -no_splash -threads $(THREADS) -exit
 KLAYOUT ?= klayout
