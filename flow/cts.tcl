@@ -92,6 +92,32 @@ dict for {macro gate} $macro_gates {
 }
 detailed_placement
 
+# Bank gate enable registers: a later clock
+# The window banks' gate enable registers (enable_q) end the paths from ks_in_tvalid,
+# which arrives 280 ps after the mean clock arrival and fans out over the whole height of
+# the core. The tree builder hangs these registers on the leaves that also clock their
+# branch gates, a few ps before the mean, and the capture clock's 5% early derate on
+# about 320 ps of insertion takes another 16 ps. Each register takes its clock through
+# one buffer of its own, about 20 ps later at SS and 13 ps at FF. That stays well within
+# the limit of 30 ps from the mean for registers on port paths. What it costs: the hold
+# slack at their D pins (22 to 84 ps at FF in run 14, hold repair follows) and setup on
+# the register's own path to its gate's enable pin (over 250 ps in hand in run 14).
+set enable_registers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_keystone\.g_bank\[\d+\]\.u_window\.enable_q} [plain_name $inst]]} {
+        lappend enable_registers $inst
+    }
+}
+if {[llength $enable_registers] != 16} {
+    error "cts: [llength $enable_registers] window bank enable registers, 16 expected"
+}
+foreach inst $enable_registers {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins "[$inst getName]/CLK"] \
+        -buffer_name enable_clock_delay -net_name enable_clock_delay
+}
+detailed_placement
+puts "cts: [llength $enable_registers] bank gate enable registers clocked through a delay buffer"
+
 # Port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc -mode func $sdc_file
@@ -100,6 +126,54 @@ estimate_parasitics -placement
 # Repair at both corners
 # The hold margin covers the step from estimated to extracted wires.
 repair_timing -setup
+
+# Port paths into the bank gate enable registers
+# Repair weighs area against period the same across the block. Where the paths from
+# ks_in_tvalid into the enable registers stay under 15 ps, a second repair may change
+# only the cells between that port and those registers, at a higher price for period
+# (PORT_REPAIR_HOOK), and the block's own setting comes back after it (LAYOUT_HOOK).
+proc port_path_slack {port registers} {
+    set worst ""
+    foreach inst $registers {
+        with_output_to_variable text [list report_checks -path_delay max -from [get_ports $port] \
+            -to [get_pins "[$inst getName]/D"] -format end]
+        foreach {- slack} [regexp -all -inline {\s(-?[\d.]+) \((?:MET|VIOLATED)\)} $text] {
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+set port_slack [port_path_slack ks_in_tvalid $enable_registers]
+puts "cts: ks_in_tvalid to the enable registers after repair: $port_slack ps"
+if {$port_slack ne "" && $port_slack < 15 && [info exists ::env(PORT_REPAIR_HOOK)] && $::env(PORT_REPAIR_HOOK) ne ""} {
+    set ends [get_pins [lmap inst $enable_registers {string cat [$inst getName] /D}]]
+    set fanin {}
+    foreach cell [all_fanin -to $ends -flat -only_cells] {
+        dict set fanin [get_full_name $cell] 1
+    }
+    set between {}
+    foreach cell [all_fanout -from [get_ports ks_in_tvalid] -flat -only_cells] {
+        if {[dict exists $fanin [get_full_name $cell]]} {
+            dict set between [get_full_name $cell] 1
+        }
+    }
+    set held {}
+    foreach cell [get_cells *] {
+        if {![dict exists $between [get_full_name $cell]]} {
+            lappend held $cell
+        }
+    }
+    set path_cells [dict keys $between]
+    set_dont_touch $held
+    source $::env(PORT_REPAIR_HOOK)
+    repair_timing -setup -setup_margin 15
+    source $::env(LAYOUT_HOOK)
+    unset_dont_touch $held
+    puts "cts: port path repair on [llength $path_cells] cells: [port_path_slack ks_in_tvalid $enable_registers] ps"
+}
+
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

@@ -94,6 +94,43 @@ if {$misses} {
     puts "eco: no misses, the routed block stands"
 }
 
+# Threshold voltage recovery
+# On extracted wires every cell whose paths keep 20 ps in setup at SS, in both modes,
+# takes the next slower flavour (SLVT to LVT, LVT to RVT), in two passes so that a cell
+# may go from SLVT to RVT (flow/recover.tcl). 20 ps is what the post-route repair aims
+# at (15 ps) and a little more, since the sign-off timer has read some paths up to 4 ps
+# later than this one. A slower cell has the same footprint, so no wire changes; only
+# the fillers are placed again to match their neighbours' flavours. A slower cell only
+# delays data, so hold can only gain; the check below holds that.
+if {$misses} {
+    read_extraction eco
+}
+source $flow_dir/recover.tcl
+proc worst_hold {} {
+    set worst ""
+    foreach scene $::scenes {
+        set slack [scene_slack min $scene]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+set hold_before [worst_hold]
+recover_report eco_before_recovery
+recover slower {150 100 70 50 35 25} 20 {slow shift_slow}
+recover slower {150 100 70 50 35 25} 20 {slow shift_slow}
+recover_report eco_after_recovery
+set hold_after [worst_hold]
+puts "eco: worst hold $hold_before ps before recovery, $hold_after ps after"
+if {$hold_after < $hold_before - 0.5} {
+    error "eco: recovery lost hold slack ($hold_before to $hold_after ps)"
+}
+remove_fillers
+filler_placement {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+global_connect
+check_placement
+
 save_stage eco
 write_def $build_dir/final.def
 

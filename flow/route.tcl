@@ -35,6 +35,19 @@ foreach inst [$block getInsts] {
 repair_design_free_test -slew_margin 10 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 5
+
+# Drive strength recovery
+# Repair sizes cells up for the paths it works on and leaves them so when later repairs
+# or a better placement give those paths slack. Here, on global routes and before any
+# detailed wire exists, each cell whose paths keep 25 ps beyond the threshold takes the
+# next smaller drive of its kind (flow/recover.tcl). The margin of 25 ps covers the step
+# to extracted wires (up to 15 ps in earlier runs) and leaves the post-route repair
+# nothing new to do. A smaller cell fits where the larger stood.
+source $flow_dir/recover.tcl
+recover_report route_before_recovery
+recover smaller {150 100 70 50} 25 {slow}
+recover_report route_after_recovery
+repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route.congestion.rpt
 estimate_parasitics -global_routing

@@ -1,0 +1,214 @@
+# Recovery: threshold voltage and drive strength taken back where slack is to spare
+#
+# Sourced by flow/route.tcl (drive strength, on global routes, before the detailed route)
+# and flow/eco.tcl (threshold voltage, on extracted wires, after the last repair). Each
+# round changes every candidate cell whose worst setup slack, over all loaded scenes,
+# is at least the round's threshold; then every path under the margin that runs through
+# a changed cell gets that cell back, until no such path is left. A cell is a candidate
+# if it is combinational, off the clock network and not a port buffer.
+#   replace_cell       changes a cell's master, in place (same pins, same footprint for a
+#                      threshold voltage, smaller for a drive strength)
+#   report_checks      lists the paths under the margin in the setup scenes
+#   report_check_types lists slew and capacitance misses after a change of drive strength
+
+# Next slower flavour, or ""
+proc recover_slower {master} {
+    if {[regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} {
+        return ${base}_ASAP7_75t_[dict get {SL L L R} $vt]
+    }
+    return ""
+}
+
+# Next smaller drive strength of the same function and flavour, or ""; the cells that
+# repair may not use (xp and x1p drives) are left out here too.
+proc recover_smaller {master} {
+    if {![info exists ::recover_drives]} {
+        set ::recover_drives {}
+        foreach lib [[ord::get_db] getLibs] {
+            foreach m [$lib getMasters] {
+                set name [$m getName]
+                if {[regexp {^([A-Za-z0-9]+?)x(\d+)(f?)_ASAP7_75t_(\w+)$} $name -> base drive f vt]} {
+                    dict lappend ::recover_drives "$base/$f/$vt" [list $drive $name [expr {[$m getWidth]}]]
+                }
+            }
+        }
+    }
+    if {![regexp {^([A-Za-z0-9]+?)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> base drive f vt]} {
+        return ""
+    }
+    set best ""
+    set best_drive 0
+    foreach entry [dict get $::recover_drives "$base/$f/$vt"] {
+        lassign $entry d name width
+        if {$d < $drive && $d > $best_drive && [get_lib_cells -quiet */$name] ne ""} {
+            set best $name
+            set best_drive $d
+        }
+    }
+    if {$best ne "" && [[[ord::get_db] findMaster $best] getWidth] >= [[[ord::get_db] findMaster $master] getWidth]} {
+        return ""
+    }
+    return $best
+}
+
+proc recover_candidates {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|DECAP|TAPCELL|SDF|DFF|DHL|DLL|ICG|TIE)} $master]
+            || [regexp {^(input|output|port_buffer)\d*$} [$inst getName]]} {
+            continue
+        }
+        set clock 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                set clock 1
+                break
+            }
+        }
+        if {!$clock} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+# Worst setup slack through a cell's outputs
+proc recover_cell_slack {inst} {
+    set worst ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+            if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+# Instances on the paths under the margin in the given scenes
+proc recover_paths_under {margin scenes} {
+    set insts {}
+    foreach scene $scenes {
+        with_output_to_variable text [list report_checks -scenes $scene -path_delay max -slack_max $margin \
+            -group_path_count 5000 -endpoint_path_count 2 -format full]
+        foreach line [split $text \n] {
+            if {[regexp {^\s+[-\d.]+\s+[-\d.]+\s+[v^]\s+(\S+)/\S+ \(} $line -> name]} {
+                dict set insts [string map {\\ {}} $name] 1
+            }
+        }
+    }
+    return $insts
+}
+
+# Drivers of the pins over their slew or capacitance limit
+proc recover_electrical_misses {} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+    set insts {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)/(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name pin]} {
+            set pin_obj [get_pins -quiet "$name/$pin"]
+            if {$pin_obj eq ""} {
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin_obj] -filter "direction == output"] {
+                dict set insts [string map {\\ {}} [get_full_name [get_cells -of_objects $driver]]] 1
+            }
+            dict set insts [string map {\\ {}} $name] 1
+        }
+    }
+    return $insts
+}
+
+# One kind of change (slower or smaller) over rounds of falling thresholds. Returns the
+# number of cells changed.
+proc recover {kind thresholds margin scenes} {
+    set block [ord::get_db_block]
+    set changed_total 0
+    set electrical_before [dict size [recover_electrical_misses]]
+    set under_before [recover_paths_under $margin $scenes]
+    set targets {}
+    foreach threshold $thresholds {
+        set changed {}
+        foreach inst [recover_candidates] {
+            set master [[$inst getMaster] getName]
+            if {![dict exists $targets $master]} {
+                set target [expr {$kind eq "slower" ? [recover_slower $master] : [recover_smaller $master]}]
+                if {$target ne "" && [get_lib_cells -quiet */$target] eq ""} {
+                    set target ""
+                }
+                dict set targets $master $target
+            }
+            set target [dict get $targets $master]
+            if {$target eq ""} {
+                continue
+            }
+            set slack [recover_cell_slack $inst]
+            if {$slack eq "" || $slack < $threshold} {
+                continue
+            }
+            set name [string map {\\ {}} [$inst getName]]
+            if {[dict exists $under_before $name]} {
+                continue
+            }
+            replace_cell [get_cells [$inst getName]] [get_lib_cells */$target]
+            dict set changed $name [list $master $inst]
+        }
+        set tried [dict size $changed]
+        for {set pass 0} {$pass < 30} {incr pass} {
+            set back {}
+            dict for {name -} [recover_paths_under $margin $scenes] {
+                if {[dict exists $changed $name]} {
+                    lappend back $name
+                }
+            }
+            if {$kind eq "smaller"} {
+                dict for {name -} [recover_electrical_misses] {
+                    if {[dict exists $changed $name]} {
+                        lappend back $name
+                    }
+                }
+            }
+            set back [lsort -unique $back]
+            if {![llength $back]} {
+                break
+            }
+            foreach name $back {
+                lassign [dict get $changed $name] master inst
+                replace_cell [get_cells [$inst getName]] [get_lib_cells */$master]
+                dict unset changed $name
+            }
+        }
+        if {$pass == 30} {
+            error "recover: $kind at $threshold ps still changes paths under $margin ps after 30 passes"
+        }
+        incr changed_total [dict size $changed]
+        puts [format "recover: %s, threshold %3d ps: %6d changed, %5d taken back" $kind $threshold \
+            [dict size $changed] [expr {$tried - [dict size $changed]}]]
+    }
+    set electrical_after [dict size [recover_electrical_misses]]
+    if {$electrical_after > $electrical_before} {
+        error "recover: $kind left $electrical_after cells at slew or capacitance misses, $electrical_before before"
+    }
+    return $changed_total
+}
+
+# Share of SLVT cells and standard-cell area, as one line for the log
+proc recover_report {stage} {
+    set cells 0
+    set slvt 0
+    set area 0.0
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+            continue
+        }
+        incr cells
+        incr slvt [string match *_SL [$master getName]]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    puts [format "%s: %d cells, SLVT %d (%.1f%%), cell area %.1f um2" $stage $cells $slvt [expr {100.0 * $slvt / $cells}] $area]
+}
