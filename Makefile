@@ -124,5 +124,20 @@ slices-check-bad:
 	grep "^FAIL" $(VIEWS_WORK)/slice_moved.log
 	grep -qF 'FAIL $(SLICE_MOVED) is at (' $(VIEWS_WORK)/slice_moved.log
 
+# Where the routed block's cells, area, leakage (TT and SS) and full-load power come
+# from, by flavour and by step, and the setup endpoints near zero (flow/cost.tcl)
+COST_DIR := $(BUILD_DIR)/cost
+COST_STAGES := floorplan scan_swap place scan_stitch cts route eco
+.PHONY: cost
+cost: $(COST_DIR)/cost.rpt
+
+$(COST_DIR)/%.cells.tsv: $(BUILD_DIR)/%.odb $(FLOW)/stage_cells.tcl
+	mkdir -p $(COST_DIR)
+	cd $(ROOT_DIR) && COST_STAGE=$* $(LAYOUT) $(LAYOUT_FLAGS) -log $(COST_DIR)/$*.cells.log $(FLOW)/stage_cells.tcl > /dev/null || { tail -20 $(COST_DIR)/$*.cells.log; exit 1; }
+
+$(COST_DIR)/cost.rpt: $(foreach stage,$(COST_STAGES),$(COST_DIR)/$(stage).cells.tsv) $(POWER_DIR)/load.rpt $(FLOW)/cost.tcl
+	cd $(ROOT_DIR) && COST_ACTIVITY=$(POWER_DIR)/load.pins.saif COST_REPORT=$@ $(LAYOUT) $(LAYOUT_FLAGS) -log $(COST_DIR)/cost.log $(FLOW)/cost.tcl > /dev/null || { tail -20 $(COST_DIR)/cost.log; exit 1; }
+	cat $@
+
 clean:
 	rm -rf build/flow build/signoff build/model

@@ -131,7 +131,8 @@ proc recover {kind thresholds margin scenes} {
     set under_before [recover_paths_under $margin $scenes]
     set targets {}
     foreach threshold $thresholds {
-        set changed {}
+        # Slacks are all read before any change, so that the timer updates once a round.
+        set changes {}
         foreach inst [recover_candidates] {
             set master [[$inst getMaster] getName]
             if {![dict exists $targets $master]} {
@@ -145,16 +146,21 @@ proc recover {kind thresholds margin scenes} {
             if {$target eq ""} {
                 continue
             }
-            set slack [recover_cell_slack $inst]
-            if {$slack eq "" || $slack < $threshold} {
-                continue
-            }
             set name [string map {\\ {}} [$inst getName]]
             if {[dict exists $under_before $name]} {
                 continue
             }
+            set slack [recover_cell_slack $inst]
+            if {$slack eq "" || $slack < $threshold} {
+                continue
+            }
+            lappend changes $inst $target
+        }
+        set changed {}
+        foreach {inst target} $changes {
+            set name [string map {\\ {}} [$inst getName]]
+            dict set changed $name [list [[$inst getMaster] getName] $inst]
             replace_cell [get_cells [$inst getName]] [get_lib_cells */$target]
-            dict set changed $name [list $master $inst]
         }
         set tried [dict size $changed]
         for {set pass 0} {$pass < 30} {incr pass} {
