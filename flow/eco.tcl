@@ -118,8 +118,8 @@ proc worst_hold {} {
 }
 set hold_before [worst_hold]
 recover_report eco_before_recovery
-recover slower {150 100 70 50 35 25} 20 {slow shift_slow}
-recover slower {150 100 70 50 35 25} 20 {slow shift_slow}
+recover slower {150 100 70 50 35} 20 {slow shift_slow}
+recover slower {100 50 35} 20 {slow shift_slow}
 recover_report eco_after_recovery
 set hold_after [worst_hold]
 puts "eco: worst hold $hold_before ps before recovery, $hold_after ps after"

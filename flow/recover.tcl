@@ -9,7 +9,8 @@
 #   replace_cell       changes a cell's master, in place (same pins, same footprint for a
 #                      threshold voltage, smaller for a drive strength)
 #   report_checks      lists the paths under the margin in the setup scenes
-#   report_check_types lists slew and capacitance misses after a change of drive strength
+#   report_check_types lists slew and capacitance misses after a change (a slower or
+#                      smaller cell drives its net more slowly)
 
 # Next slower flavour, or ""
 proc recover_slower {master} {
@@ -88,6 +89,26 @@ proc recover_cell_slack {inst} {
     return $worst
 }
 
+# Slowest transition at a cell's outputs
+# A smaller cell drives its net more slowly, and the routes that follow can be longer
+# than the global routes it was judged on: in run 15 cells sized down where their nets
+# stood near the limit left 253 pins over it after detailed routing. Only cells whose
+# outputs switch within half the limit (320 ps, the kit's default) are sized down.
+set recover_slew_limit 320.0
+set recover_slew_share 0.5
+proc recover_output_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+    }
+    return $worst
+}
+
 # Instances on the paths under the margin in the given scenes
 proc recover_paths_under {margin scenes} {
     set insts {}
@@ -103,20 +124,48 @@ proc recover_paths_under {margin scenes} {
     return $insts
 }
 
-# Drivers of the pins over their slew or capacitance limit
+# Cells that may have caused a slew or capacitance miss: for each pin over its limit,
+# the driver of its net and the cells up to three stages before it, since a slower cell
+# passes a slower transition on to the cells it drives.
+proc recover_driver_of {pin} {
+    foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+        if {[get_property $other direction] eq "output"} {
+            return [get_cells -of_objects $other]
+        }
+    }
+    return ""
+}
 proc recover_electrical_misses {} {
     with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
     set insts {}
     foreach line [split $text \n] {
-        if {[regexp {^(\S+)/(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name pin]} {
-            set pin_obj [get_pins -quiet "$name/$pin"]
-            if {$pin_obj eq ""} {
-                continue
+        if {![regexp {^(\S+)/(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name pin]} {
+            continue
+        }
+        set pin_obj [get_pins -quiet "$name/$pin"]
+        if {$pin_obj eq ""} {
+            error "recover: no pin $name/$pin from the limit report"
+        }
+        set cells [list [get_cells -of_objects $pin_obj]]
+        set driver [recover_driver_of $pin_obj]
+        set front [expr {$driver eq "" ? {} : [list $driver]}]
+        for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+            set next {}
+            foreach cell $front {
+                lappend cells $cell
+                foreach input [get_pins -quiet -of_objects $cell] {
+                    if {[get_property $input direction] eq "input"} {
+                        set up [recover_driver_of $input]
+                        if {$up ne ""} {
+                            lappend next $up
+                        }
+                    }
+                }
             }
-            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin_obj] -filter "direction == output"] {
-                dict set insts [string map {\\ {}} [get_full_name [get_cells -of_objects $driver]]] 1
-            }
-            dict set insts [string map {\\ {}} $name] 1
+            set front $next
+        }
+        foreach cell $cells {
+            dict set insts [string map {\\ {}} [get_full_name $cell]] 1
         }
     }
     return $insts
@@ -154,6 +203,9 @@ proc recover {kind thresholds margin scenes} {
             if {$slack eq "" || $slack < $threshold} {
                 continue
             }
+            if {$kind eq "smaller" && [recover_output_slew $inst] > $::recover_slew_share * $::recover_slew_limit} {
+                continue
+            }
             lappend changes $inst $target
         }
         set changed {}
@@ -170,11 +222,9 @@ proc recover {kind thresholds margin scenes} {
                     lappend back $name
                 }
             }
-            if {$kind eq "smaller"} {
-                dict for {name -} [recover_electrical_misses] {
-                    if {[dict exists $changed $name]} {
-                        lappend back $name
-                    }
+            dict for {name -} [recover_electrical_misses] {
+                if {[dict exists $changed $name]} {
+                    lappend back $name
                 }
             }
             set back [lsort -unique $back]
