@@ -4,3 +4,8 @@
 # the block. Release 1.0 had 20% here to close the port paths into the bank gate enable
 # registers; those paths now get a repair of their own (tools/port_repair_hook.tcl).
 set_opt_config -area_per_period 1.2
+
+# Port buffers stay through every repair. Without this, repair took out the buffer of
+# ks_in_tvalid and the post-route step put one back after its own repair, which cost the
+# paths from that port 13 ps that no repair saw (run 15).
+set_opt_config -keep_port_buffers 1
