@@ -50,24 +50,29 @@ proc buffer_port {name} {
 set bare_ports [unbuffered_ports]
 puts "eco: ports without a buffer: [llength $bare_ports] $bare_ports"
 
+# The hold margin here is 12 ps: the sign-off timer has read the port hold paths at FF
+# up to 2.3 ps worse than this one (run 14: +10.2 ps here, +7.9 ps there), and release
+# 1.0's +7.9 ps is the floor for release 1.1. A block under it is repaired too.
+set eco_hold_margin 12
 set misses [expr {[llength $bare_ports] > 0}]
 foreach scene $scenes {
-    if {[scene_slack max $scene] < 0 || [scene_slack min $scene] < 0} {
+    if {[scene_slack max $scene] < 0 || [scene_slack min $scene] < $eco_hold_margin} {
         set misses 1
     }
 }
 if {$misses} {
-    # The fillers go for the repair and come back after the detailed route. The setup
+    # The fillers go for the repair and come back after the detailed route. Ports that
+    # lost their buffer get it back first, so that repair sees it. The setup
     # margin of 15 ps leaves room for rerouting, which moves the neighbours of every
     # change, and for the sign-off extraction.
     remove_fillers
     global_route -start_incremental
-    repair_design_free_test -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 15
-    repair_timing -hold -hold_margin 5
     foreach name [unbuffered_ports] {
         buffer_port $name
     }
+    repair_design_free_test -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 15
+    repair_timing -hold -hold_margin $eco_hold_margin
 
     # Shift-mode hold is repaired with the rest. The misses there are first flops of a
     # chain in a late branch, fed from a scan_in port that is timed from the mean clock
