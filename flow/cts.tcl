@@ -69,9 +69,14 @@ dict for {macro gate} $macro_gates {
 }
 detailed_placement
 
+# Leaves aim at 45 ps at the registers at SS. Left to itself the tree builder aims at
+# 37.5 ps where rows have room: run 15 built 497 leaf buffers that way, against 345 in
+# run 14, whose rows were fuller and whose leaves reached 45 ps. The free part of the
+# tree runs in idle, where those leaves raised its power from 1.71 to 2.14 mW. Run 14's
+# clock slew at TT was 34 ps in sign-off, against the kit's limit of 60 ps.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_skew 30 -no_gate_clones
+    -max_skew 30 -no_gate_clones -max_slew 45
 report_cts -out_file $build_dir/cts.tree.rpt
 
 # Macro branch, part two
