@@ -86,7 +86,7 @@ proc step_of {name master} {
         error "cost: cell $name is in no stage's list"
     }
     set stage [dict get $::first_stage $name]
-    if {[regexp {^(hold|shift_hold)\d*$} $name]} {
+    if {[regexp {^(hold|shift_hold|port_hold)\d*$} $name]} {
         return "hold repair"
     }
     switch $stage {
@@ -100,7 +100,7 @@ proc step_of {name master} {
             return scan
         }
         cts {
-            if {[regexp {^clkbuf_|_lift\d+$|_macro$} $name]} {
+            if {[regexp {^clkbuf_|_lift\d+$|_macro$|^enable_clock_delay\d*$} $name]} {
                 return "clock tree"
             }
             return "repair after the tree"

@@ -50,16 +50,23 @@ proc buffer_port {name} {
 set bare_ports [unbuffered_ports]
 puts "eco: ports without a buffer: [llength $bare_ports] $bare_ports"
 
-# The hold margin here is 12 ps: the sign-off timer has read the port hold paths at FF
-# up to 2.3 ps worse than this one (run 14: +10.2 ps here, +7.9 ps there), and release
-# 1.0's +7.9 ps is the floor for release 1.1. A block under it is repaired too.
-set eco_hold_margin 12
 set misses [expr {[llength $bare_ports] > 0}]
 foreach scene $scenes {
-    if {[scene_slack max $scene] < 0 || [scene_slack min $scene] < $eco_hold_margin} {
+    if {[scene_slack max $scene] < 0 || [scene_slack min $scene] < 0} {
         set misses 1
     }
 }
+# Detailed placement and routing of what an incremental session changed
+proc eco_reroute {} {
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::build_dir/eco.congestion.rpt
+    detailed_route -output_drc $::build_dir/eco.drc.rpt -verbose 1
+    check_antennas -report_file $::build_dir/eco.antenna.rpt
+    filler_placement {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+    global_connect
+    check_placement
+}
+
 if {$misses} {
     # The fillers go for the repair and come back after the detailed route. Ports that
     # lost their buffer get it back first, so that repair sees it. The setup
@@ -72,7 +79,7 @@ if {$misses} {
     }
     repair_design_free_test -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 15
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin 5
 
     # Shift-mode hold is repaired with the rest. The misses there are first flops of a
     # chain in a late branch, fed from a scan_in port that is timed from the mean clock
@@ -88,16 +95,49 @@ if {$misses} {
         }
         puts "eco: round $round pads [llength $pins] scan inputs for shift hold"
     }
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $build_dir/eco.congestion.rpt
-    detailed_route -output_drc $build_dir/eco.drc.rpt -verbose 1
-    check_antennas -report_file $build_dir/eco.antenna.rpt
-    filler_placement {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
-    global_connect
-    check_placement
+    eco_reroute
 } else {
     puts "eco: no misses, the routed block stands"
 }
+
+read_extraction eco
+source $flow_dir/recover.tcl
+recover_report eco_before_recovery
+
+# Drive strength recovery and port hold, on extracted wires
+# Cells whose paths keep 20 ps at SS in both modes take the next smaller drive, as on
+# the global routes (flow/route.tcl), where the post-route repair sized them up again or
+# the global routes had left too little. The input ports' hold paths at FF get a buffer
+# before the register pin where they keep under 12 ps: the sign-off timer has read
+# these paths up to 2.3 ps worse than this one (run 14: +10.2 ps here, +7.9 ps there),
+# and release 1.0's +7.9 ps is the floor. Hold is repaired to 5 ps elsewhere. The
+# changed nets are routed again in one incremental session.
+proc port_hold_pins {margin} {
+    with_output_to_variable text [list report_checks -scenes fast -path_delay min -from [all_inputs] \
+        -slack_max $margin -group_path_count 1000 -format end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+\(\S+\)\s+[-\d.]+\s+[-\d.]+\s+(-?[\d.]+) \((?:MET|VIOLATED)\)} $line -> pin slack]} {
+            dict set pins $pin 1
+        } elseif {[regexp {\((?:MET|VIOLATED)\)\s*$} $line]} {
+            error "eco: unread hold line: $line"
+        }
+    }
+    dict keys $pins
+}
+remove_fillers
+global_route -start_incremental
+set sized [recover smaller {150 100 70 50} 20 {slow shift_slow}]
+set port_pins [port_hold_pins 12]
+puts "eco: $sized cells sized down, [llength $port_pins] port hold ends under 12 ps"
+foreach pin $port_pins {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
+        -buffer_name port_hold -net_name port_hold
+}
+eco_reroute
+read_extraction eco
+puts "eco: port hold ends under 12 ps after padding: [llength [port_hold_pins 12]]"
+report_scenes eco_sized
 
 # Threshold voltage recovery
 # On extracted wires every cell whose paths keep 20 ps in setup at SS, in both modes,
@@ -107,10 +147,6 @@ if {$misses} {
 # later than this one. A slower cell has the same footprint, so no wire changes; only
 # the fillers are placed again to match their neighbours' flavours. A slower cell only
 # delays data, so hold can only gain; the check below holds that.
-if {$misses} {
-    read_extraction eco
-}
-source $flow_dir/recover.tcl
 proc worst_hold {} {
     set worst ""
     foreach scene $::scenes {
@@ -122,7 +158,6 @@ proc worst_hold {} {
     return $worst
 }
 set hold_before [worst_hold]
-recover_report eco_before_recovery
 recover slower {150 100 70 50 35} 20 {slow shift_slow}
 recover slower {100 50 35} 20 {slow shift_slow}
 recover_report eco_after_recovery
