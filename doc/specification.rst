@@ -409,14 +409,23 @@ closes it, and the same has not been tried at one lane.
 Clocking
 --------
 
-============ ========= ============= =========================================
-clock        period    sinks (est.)  tree
-============ ========= ============= =========================================
-clk          709 ps    11,000 flops, root near the core centre, branch gates
-                       20 macros     four levels below the port, macro branch
-                                     built early
-hclk         2.5 ns    1,500 flops   small tree below the north edge
-============ ========= ============= =========================================
+============ ========= ============== ========================================
+clock        period    sinks          tree
+============ ========= ============== ========================================
+clk          709 ps    12,746 flops,  root near the core centre, branch gates
+                       20 macros      four levels below the port, macro branch
+                                      built early
+hclk         2.5 ns    717 flops      small tree below the north edge
+============ ========= ============== ========================================
+
+The sink counts are those of the released layouts (release 1.0, run 14, and
+release 1.1, run 16, which share the netlist), counted by branch in the flow's
+branch report after the post-route repair. Of the 12,746 clk flops, 1,674 hang
+on the free tree and 11,072 behind the 25 branch gates (138 in each window
+bank, 121 in each coefficient half, 2,996 in the keystone lanes, 1,863 in the
+reader, 43 in the writer, 1,100 in the spectral lanes and 2,378 in the phase
+generator and CORDICs). Together with hclk's 717 they are the 13,463
+registers that synthesis gives. The plan had estimated 11,000 and 1,500.
 
 The two clocks are asynchronous. Every signal that crosses between them goes
 through a synchronizer (two flops for levels, three for toggles) or is data
