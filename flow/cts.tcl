@@ -74,9 +74,15 @@ detailed_placement
 # run 14, whose rows were fuller and whose leaves reached 45 ps. The free part of the
 # tree runs in idle, where those leaves raised its power from 1.71 to 2.14 mW. Run 14's
 # clock slew at TT was 34 ps in sign-off, against the kit's limit of 60 ps.
+# That alone left 108 leaves on the free tree in run 17 for its 1,674 registers, 15 a
+# leaf, against 72 in run 14: those registers are spread over the core (stream skids,
+# pass controllers, gate enable registers, synchronizers), and the clusters under a
+# leaf were bounded by their span rather than by load or slew. A span of up to 120 um
+# gave 78 free leaves on run 17's stitched placement (60 um gave 73 and a looser slew aim
+# 187), with the tree's skew at 14 ps.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_skew 30 -no_gate_clones -max_slew 45
+    -max_skew 30 -no_gate_clones -max_slew 45 -sink_clustering_max_diameter 120
 report_cts -out_file $build_dir/cts.tree.rpt
 
 # Macro branch, part two
