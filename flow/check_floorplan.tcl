@@ -173,7 +173,8 @@ if {$top_layer > 0} {
 # Scan chains
 # Until the chains are stitched the scan inputs drive nothing. Once stitched, scan_in[k]
 # reaches scan_out[k] through one chain of scan flops, QN to SI, where buffers and
-# inverters may stand on a link. Chains 0 to 6 run on clk and chain 7 on hclk, every scan
+# inverters may stand on a link (the kit's clock inverters CKINVDC too: repair put one on
+# a link in run 17, and the scan shift passed through it). Chains 0 to 6 run on clk and chain 7 on hclk, every scan
 # flop is on exactly one chain, the clk chains are within 1% of each other in length, and
 # each slice column keeps its bit order.
 proc link_ends {net} {
@@ -194,7 +195,7 @@ proc link_ends {net} {
                 continue
             } elseif {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend flops $inst
-            } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
                     lappend nets $output
