@@ -5,7 +5,8 @@
 # round changes every candidate cell whose worst setup slack, over all loaded scenes,
 # is at least the round's threshold; then every path under the margin that runs through
 # a changed cell gets that cell back, until no such path is left. A cell is a candidate
-# if it is combinational, off the clock network and not a port buffer.
+# if it is combinational, off the clock network and the test inputs' trees, not a port
+# buffer, and timed.
 #   replace_cell       changes a cell's master, in place (same pins, same footprint for a
 #                      threshold voltage, smaller for a drive strength)
 #   report_checks      lists the paths under the margin in the setup scenes
@@ -52,9 +53,52 @@ proc recover_smaller {master} {
     return $best
 }
 
+# The buffer trees of the test inputs. Both modes hold scan_en and test_mode constant
+# by case analysis, so the timer gives these cells no slack and no slew; run 18 took
+# them as cells with slack to spare, and sign-off then found 1,479 scan-enable pins over
+# the slew limit at SS. They are walked from the ports through buffers and inverters.
+proc recover_test_trees {} {
+    set block [ord::get_db_block]
+    set trees {}
+    set nets {}
+    foreach port {scan_en test_mode} {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            error "recover: no net on port $port"
+        }
+        lappend nets [$bterm getNet]
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || [dict exists $trees [$inst getName]]} {
+                continue
+            }
+            if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+                dict set trees [$inst getName] 1
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $trees
+}
+
 proc recover_candidates {} {
+    if {![info exists ::recover_test_cells]} {
+        set ::recover_test_cells [recover_test_trees]
+        puts "recover: [dict size $::recover_test_cells] cells in the test inputs' trees stay as they are"
+    }
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $::recover_test_cells [$inst getName]]} {
+            continue
+        }
         set master [[$inst getMaster] getName]
         if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|DECAP|TAPCELL|SDF|DFF|DHL|DLL|ICG|TIE)} $master]
             || [regexp {^(input|output|port_buffer)\d*$} [$inst getName]]} {
@@ -199,8 +243,10 @@ proc recover {kind thresholds margin scenes} {
             if {[dict exists $under_before $name]} {
                 continue
             }
+            # A cell that the timer does not time (no slack, or none short of infinity)
+            # stays as it is.
             set slack [recover_cell_slack $inst]
-            if {$slack eq "" || $slack < $threshold} {
+            if {$slack eq "" || ![string is double -strict $slack] || $slack < $threshold || $slack > 1e6} {
                 continue
             }
             if {$kind eq "smaller" && [recover_output_slew $inst] > $::recover_slew_share * $::recover_slew_limit} {
