@@ -109,8 +109,9 @@ detailed_placement
 # the core. The tree builder hangs these registers on the leaves that also clock their
 # branch gates, a few ps before the mean, and the capture clock's 5% early derate on
 # about 320 ps of insertion takes another 16 ps. Each register takes its clock through
-# one buffer of its own, about 20 ps later at SS and 13 ps at FF. That stays well within
-# the limit of 30 ps from the mean for registers on port paths. What it costs: the hold
+# one buffer of its own, about 20 ps later at SS and 13 ps at FF. Sign-off allows
+# registers on port paths 5% of the period (35.5 ps) from the mean; in run 19 the latest
+# of these registers stood 29.6 ps after it at SS. What it costs: the hold
 # slack at their D pins (22 to 84 ps at FF in run 14, hold repair follows) and setup on
 # the register's own path to its gate's enable pin (over 250 ps in hand in run 14).
 set enable_registers {}
