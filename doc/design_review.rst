@@ -8,7 +8,11 @@ Every case below was fixed in the plan or the specification before the unit
 concerned was written. The last column names the bench run (``+test=NAME``)
 or the layout run (numbered as in the run table of ``runs/``) that covers the
 case. Every bench run named here passes, and every layout figure comes from
-sign-off's whole run on run 14 unless the row says otherwise.
+sign-off's whole run on run 14 (release 1.0) unless the row says otherwise.
+Release 1.1's layout, run 19, passed the same whole sign-off run and the same
+bench runs; its figures for the layout rows are in the run record of release
+1.1 (setup +17.8 ps at SS, hold +9.7 ps at FF, no router violation, slice check
+passed, 2 hold buffers on 2 of the 1,476 macro inputs).
 
 .. list-table::
    :header-rows: 1

@@ -47,7 +47,7 @@ In shift mode both clocks run at 10 ns with ``scan_en`` and ``test_mode`` high.
 There are eight chains: chains 0 to 6 on ``clk`` and chain 7 on ``hclk``. The
 scan flops of ASAP7 have only an inverted output, so each chain inverts a shifted
 bit once for every flop it passes. Repair may add inverters on the chain wires as
-well. On run 14 each chain has an even number of them, so the rule holds: the bit
+well. On runs 14 and 19 each chain has an even number of them, so the rule holds: the bit
 at ``scan_out`` is the complement of the one shifted in for the seven chains of
 1,817 flops, and equal to it for the chain of 688. The scan shift run traces the
 polarity from the post-route netlist on every build. The reset synchronizers
@@ -127,27 +127,28 @@ The margin must be at least the clock uncertainty the block was closed with,
 25 ps for setup and 8 ps for hold. For hold the SoC's data may change as soon
 as its own clock edge, so an input's hold figure must stay below the arrival
 and an output's earliest clock-to-output above it. As an example, at SS the
-FFT engine's flop is clocked 322.8 ps after the edge at the block's ``clk``
-driver and uses its 280 ps, so ``ks_in_tvalid`` arrives 602.8 ps into the
-cycle. The model asks for it 53.9 ps before the next edge at 709 ps, which
-leaves 52.2 ps.
+FFT engine's flop is clocked 337.3 ps after the edge at the block's ``clk``
+driver and uses its 280 ps, so ``spec_in_tvalid`` arrives 617.3 ps into the
+cycle. The model asks for it 16.3 ps before the next edge at 709 ps, which
+leaves 75.4 ps.
 
-The worst port of each group on run 14 (views written by ``make signoff``) is listed
-below, in ps. For inputs the figure is the setup time and the hold column the
-hold time at the pin. For outputs they are the latest and the earliest
-clock-to-output delay.
+The worst port of each group on run 19, release 1.1's layout (views written by
+``make signoff``), is listed below, in ps. For inputs the figure is the setup
+time and the hold column the hold time at the pin. For outputs they are the
+latest and the earliest clock-to-output delay. Release 1.0's views (run 14)
+passed the same check with the worst stream input at 52.2 ps of margin at SS.
 
 ======  ============  =====  ======================  ======  ======  =======  ======  ======  =====  ===========
 corner  ports         timed  worst port              figure  budget  arrival  period  margin  hold   hold margin
 ======  ============  =====  ======================  ======  ======  =======  ======  ======  =====  ===========
-SS      stream in     136    ``ks_in_tvalid``        53.9    280     322.8    709     52.2    234.1  88.8
-SS      stream out    136    ``spec_out_tdata[49]``  579.7   280     322.8    709     172.2   431.4  108.5
-SS      AHB-Lite in   52     ``ahb_haddr[9]``        511.2   1250    109.0    2500    629.8   46.7   62.3
-SS      AHB-Lite out  35     ``ahb_hreadyout``       360.1   1250    109.0    2500    998.9   234.6  125.6
-FF      stream in     136    ``ks_in_tvalid``        20.3    280     194.0    709     214.7   162.8  31.2
-FF      stream out    136    ``ks_in_tready``        333.2   280     194.0    709     289.7   253.2  59.2
-FF      AHB-Lite in   52     ``ahb_haddr[9]``        233.2   1250    62.2     2500    954.6   34.8   27.3
-FF      AHB-Lite out  35     ``ahb_hreadyout``       187.7   1250    62.2     2500    1124.5  124.3  62.2
+SS      stream in     136    ``spec_in_tvalid``      16.3    280     337.3    709     75.4    254.2  83.1
+SS      stream out    136    ``ks_out_tdata[59]``    679.9   280     337.3    709     86.4    467.9  130.6
+SS      AHB-Lite in   52     ``ahb_haddr[11]``       565.6   1250    112.1    2500    572.2   52.1   60.0
+SS      AHB-Lite out  35     ``ahb_hreadyout``       422.1   1250    112.1    2500    940.0   239.6  127.5
+FF      stream in     136    ``ks_in_tvalid``        2.8     280     203.6    709     222.6   164.4  39.2
+FF      stream out    136    ``ks_out_tdata[57]``    375.7   280     203.6    709     256.9   267.7  64.1
+FF      AHB-Lite in   52     ``ahb_haddr[11]``       270.7   1250    63.6     2500    915.7   37.9   25.7
+FF      AHB-Lite out  35     ``ahb_hreadyout``       214.7   1250    63.6     2500    1098.8  126.6  63.0
 ======  ============  =====  ======================  ======  ======  =======  ======  ======  =====  ===========
 
 ``ahb_htrans[0]`` has no arc in the models and no load in the netlist, because
@@ -164,7 +165,7 @@ block's clock sinks, for an ideal edge at the pin. The least is set by the
 SRAM clock pins, which the tree reaches early on purpose (*Windermere-RVP
 specification*, section Clocking), and the greatest by the latest registers.
 The SoC's tree must be balanced to the mean arrival at the registers, which
-the models do not hold. That figure comes from sign-off's report of run 14,
+the models do not hold. That figure comes from sign-off's report of run 19,
 and it is the arrival that the check above uses. Sign-off times the block
 with a BUFx2 in front of each clock pin, so its figure includes that driver,
 which the models' ideal edge leaves out.
@@ -172,13 +173,13 @@ which the models' ideal edge leaves out.
 ======  ======  ==========================  ====================================
 clock   corner  model, least to greatest    mean register arrival (sign-off)
 ======  ======  ==========================  ====================================
-clk     SS      217.2 to 341.4 ps           322.8 ps
-hclk    SS      79.6 to 88.0 ps             109.0 ps
-clk     FF      131.0 to 205.5 ps           194.0 ps
-hclk    FF      48.5 to 54.1 ps             62.2 ps
+clk     SS      214.2 to 359.4 ps           337.3 ps
+hclk    SS      80.9 to 88.2 ps             112.1 ps
+clk     FF      131.3 to 220.8 ps           203.6 ps
+hclk    FF      49.4 to 54.3 ps             63.6 ps
 ======  ======  ==========================  ====================================
 
-Results on run 14
+Results on run 19
 ~~~~~~~~~~~~~~~~~
 
 =========  ======  ============================================================
@@ -187,8 +188,8 @@ view       result  notes
 LEF        PASS    size, pin edges, supply pins, obstructions on M1 to M7,
                    and none on M8 or M9 (after the mend below)
 Liberty    PASS    both corners, figures above
-netlist    PASS    81,703 instances, none unresolved, 381 ports
-GDS        PASS    sha256 ``d7cc0f390dbaa630...``, the same for the view, the
+netlist    PASS    82,895 instances, none unresolved, 381 ports
+GDS        PASS    sha256 ``b7f27623c865d499...``, the same for the view, the
                    layout and sign-off's input
 =========  ======  ============================================================
 

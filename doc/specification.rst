@@ -419,7 +419,7 @@ hclk         2.5 ns    717 flops      small tree below the north edge
 ============ ========= ============== ========================================
 
 The sink counts are those of the released layouts (release 1.0, run 14, and
-release 1.1, run 16, which share the netlist), counted by branch in the flow's
+release 1.1, run 19, which share the netlist), counted by branch in the flow's
 branch report after the post-route repair. Of the 12,746 clk flops, 1,674 hang
 on the free tree and 11,072 behind the 25 branch gates (138 in each window
 bank, 121 in each coefficient half, 2,996 in the keystone lanes, 1,863 in the
@@ -490,6 +490,16 @@ counted from the clock's arrival at the port registers. On run 14 it takes
 out to the sixteen banks, and the need logic), and the bank's enable register
 is clocked 55 ps earlier than the register that the port budget counts from.
 It is the block's worst setup path at SS, with 9.5 ps in hand.
+
+From release 1.1 each window bank's enable register takes its clock through a
+buffer of its own after the tree is built, about 20 ps later at SS. Sign-off
+asks registers on port paths to stay within 5% of the period (35.5 ps) of the
+mean arrival; on run 19 bank 7's enable register is the latest of them, 29.6 ps
+after the mean at SS. The cost is hold at its D pin (over 25 ps left at FF on run 19)
+and setup on its own path to the gate's enable pin (over 160 ps left). On
+run 19 the worst path from ``ks_in_tvalid`` into these registers keeps 26.1 ps
+(the flow's timing, as the run record of release 1.1 gives it), and the
+block's worst setup paths are CORDIC stages.
 
 Both macros have only a typical timing view, which sign-off derates by 10%.
 Their inputs need 55 ps of hold at every corner. We build the macro branch of

@@ -1,8 +1,12 @@
-Release run (release 1.0, tag v1.0)
-===================================
+Release runs
+============
+
+Release 1.0 (commit 77b219c)
+----------------------------
 
 The release run was ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone
-of the tag ``v1.0`` (commit 77b219c), beside the locked limits, into an empty
+of commit 77b219c (then tagged ``v1.0``; tags do not travel with the
+repository, so the commit names the release), beside the locked limits, into an empty
 build folder. It built the block from synthesis to GDS, ran the project's own
 checks, wrote the hand-off views, ran the whole sign-off with the release bars
 and read every view back. It took 72 minutes and passed::

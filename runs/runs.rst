@@ -191,6 +191,56 @@ decaps.
      - 0
      - 25,286
      - ``coefficient_fix.rst``, ``signoff_sixth.rst``
+   * - 15
+     - RTL 603bc04, flow d9e2f00 with the recovery scripts of fa2f43d and 5adced1 (default repair weight, recovery)
+     - eco
+     - -12.9
+     - n/a
+     - +29.6 / +10.0
+     - none over capacity
+     - 0
+     - 25,136
+     - ``recovery.rst``
+   * - 16
+     - flow 795cfec (port buffers kept, hold to 12 ps)
+     - eco
+     - +13.2
+     - 0
+     - +37.4 / +13.3
+     - none over capacity
+     - 0
+     - 25,385
+     - ``recovery.rst``
+   * - 17
+     - flow 7de55d7 (hold to 12 ps on ports alone, tree leaves at 45 ps)
+     - eco
+     - +14.1
+     - 0
+     - +29.7 / +10.0
+     - none over capacity
+     - 0
+     - 25,111
+     - ``recovery.rst``
+   * - 18
+     - flow 8fa7f54 (leaf clusters up to 120 um); sign-off failed on scan-enable slew
+     - eco
+     - +13.3
+     - 0
+     - +29.7 / +10.0
+     - none over capacity
+     - 0
+     - 25,092
+     - ``recovery.rst``
+   * - 19
+     - flow 1ac9381 (test inputs' trees kept out of recovery), release 1.1
+     - eco
+     - +13.7
+     - 0
+     - +30.0 / +10.0
+     - none over capacity
+     - 0
+     - 25,109
+     - ``recovery.rst``
 
 Synthesis of the RTL at commit e78e2d0 gave 70,347 cells, of which 13,463 are
 registers, and 22,628 um2 including 12,680 um2 of SRAM. Its own estimate
@@ -228,3 +278,9 @@ is recorded in ``signoff_sixth.rst`` and wrote ``signoff.csv``.
 The release run on a clean checkout of the tag ``v1.0`` rebuilt run 14's
 layout byte for byte and passed the whole sign-off with the release bars
 (``release.rst``).
+
+Runs 15 to 19 take back power and area on run 14's RTL (``recovery.rst``).
+Run 19, built by ``make signoff`` from a clean checkout of commit 1ac9381, is
+release 1.1's layout; its whole sign-off run wrote ``signoff.csv``. From run 15
+on the area column counts macros too, as the rows before it do (the stage
+log's design area).

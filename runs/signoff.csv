@@ -7,16 +7,16 @@ windermere,bench_load_end_ns,10640.7
 windermere,bench_load_start_ns,5204.8
 windermere,bench_spectral_chirp_cycles,256
 windermere,bench_spectral_latency_cycles,6
-windermere,cell_area_um2,12385.4
+windermere,cell_area_um2,12208.5
 windermere,core_area_um2,38569.6
 windermere,die_area_um2,40320.2
 windermere,excepted_endpoints,1608
 windermere,exceptions,20
-windermere,hold_slack_ns,0.007914
+windermere,hold_slack_ns,0.009711
 windermere,max_delays_ns,2.668
 windermere,period_ns,0.709
-windermere,power_mw,149.709
-windermere,setup_slack_ns,0.009548
+windermere,power_mw,148.273
+windermere,setup_slack_ns,0.01779
 windermere,synth_cells,69440
 windermere,timed_endpoints,57004
-windermere,wire_length_um,654779
+windermere,wire_length_um,652639
