@@ -72,9 +72,9 @@ were taken on, each where it is made:
    own, about 20 ps later at SS (``flow/cts.tcl``, "Bank gate enable
    registers"). Sign-off allows registers on port paths 5% of the period
    (35.5 ps) from the mean arrival; in run 19 bank 7's enable register is the
-   latest, 29.6 ps after the mean at SS. Run 14b had tried 40 ps by two buffers with the old weight and
-   missed by 8.9 ps, because the tap band then bound; here it comes with the
-   recovery margin.
+   latest, 29.6 ps after the mean at SS. Run 14b had tried 40 ps by two
+   buffers with the old weight and missed by 8.9 ps, because the tap band
+   then bound.
 3. Port buffers stay through every repair (``tools/layout_hook.tcl``), and the
    post-route stage puts back a lost one before its repair rather than after it
    (``flow/eco.tcl``). In run 15 the buffer that the post-route stage put back on
@@ -84,7 +84,8 @@ were taken on, each where it is made:
    tree's repair, a second repair may change only the cells between the port
    and those registers, at release 1.0's price (``tools/port_repair_hook.tcl``).
    It was not needed: those paths kept 35.5, 31.9 and 28.3 ps after the tree's
-   repair in runs 16, 17 and 18 (34.0 ps in run 19).
+   repair in runs 16, 17 and 18, and 28.3 ps again in run 19, whose layout
+   is run 18's up to the tree.
 
 After (run 19), by the same script on the flow's extraction (``tools/timing_hook.tcl``
 loaded, as for ``flow/worst_paths.tcl``): the worst path from ``ks_in_tvalid``
@@ -92,8 +93,9 @@ into an enable register ends at ``u_keystone.g_bank[11].u_window.enable_q`` with
 +26.1 ps, against +9.5 ps for bank 10 in run 14. It runs through seven cells
 after the port (310 ps); the register's clock comes through its delay buffer
 (27.5 ps at SS), and the capture edge reaches it 331 ps after the clock edge
-with the early derate. The gain is the delay buffer less the later mean clock
-arrival that the input is timed from (372 ps late, against 344 ps in run 14). These paths are no longer among the block's worst:
+with the early derate. The whole tree is later than run 14's: the input is
+timed from a mean arrival of 372 ps with the late derate (344 ps in run 14).
+These paths are no longer among the block's worst:
 of the ten worst setup paths of run 19 in the flow's post-route report, eight
 are CORDIC stages, one a tap-band path and one a port path,
 ``spec_in_tvalid`` into the spectral input skid (+14.8 ps).
@@ -109,7 +111,9 @@ slack through each candidate's outputs over the setup scenes (``get_property
 under the margin (``report_checks -slack_max``, two paths an endpoint) or up to
 three stages before a pin over its slew or capacitance limit
 (``report_check_types -violators``), until none is left. Paths that were under
-the margin before the recovery keep their cells. Two kinds run:
+the margin before the recovery keep their cells. Cells that the timer does not
+time keep theirs too, and so do the buffer trees of ``scan_en`` and
+``test_mode``, which both modes hold constant (run 18, below). Two kinds run:
 
 * Drive strength: the next smaller drive of the same function and flavour,
   leaving out the drives that repair may not use (xp, x1p), and only for cells
@@ -159,7 +163,7 @@ run    change (each on top of the one before)       setup ps  hold ps  SLVT   ar
 17     hold to 5 ps with 12 ps on input ports       +14.1     +10.0    7.7%   12,210.9  0.0996   0.8004    65.348   8.70%
        alone, drive recovery after routing too,
        tree leaves at 45 ps
-18     leaf clusters up to 120 um               +13.3     +10.0    7.4%   12,191.9  0.0975   0.7874    65.129   8.82%
+18     leaf clusters up to 120 um                   +13.3     +10.0    7.4%   12,191.9  0.0975   0.7874    65.129   8.82%
 19     test inputs' trees kept out of recovery      +13.7     +10.0    7.5%   12,208.5  0.0976   0.7895    65.112   8.83%
 =====  ===========================================  ========  =======  =====  ========  =======  ========  =======  ======
 
@@ -174,7 +178,8 @@ run    change (each on top of the one before)       setup ps  hold ps  SLVT   ar
   5adced1). Its idle ratio rose to 8.78%: the free part of the clock tree had
   172 cells (run 14: 106), 2.14 mW against 1.71 mW in idle.
 * Run 16 (commit 795cfec) met setup, but hold repaired to 12 ps everywhere put
-  2,000 more hold buffers on scan inputs; it was stopped before its power runs.
+  2,000 more hold buffers on scan inputs; it was stopped before its power runs,
+  and its area and SLVT share are the post-route stage's own count.
 * Run 17 (commit 7de55d7): the tree's leaves aimed at 45 ps built 443 leaves,
   but 108 of them on the free tree (run 14: 72), and the idle ratio stayed at
   8.70%. Its post-route scan check stopped two chains at a ``CKINVDCx20`` that
