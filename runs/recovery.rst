@@ -138,9 +138,8 @@ post-route stage also pads the input ports' hold paths at FF that keep under
 2.3 ps worse than the flow, and release 1.0's +7.9 ps is the floor. Hold is
 repaired to 5 ps elsewhere.
 
-laypnr's own ``repair_timing -recover_power`` changed no cell on run 14's routed
-database, at setup margins of 15 ps and 0, with and without
-``-match_cell_footprint``; its setup table ran but it gave nothing.
+The layout tool's own power recovery changed no cell on run 14's routed
+database; ``tools/README.rst`` says how it was tried.
 
 Trials
 ------
