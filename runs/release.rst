@@ -29,3 +29,31 @@ views.
 At a release a second bench does not count, so the mutants and coverage
 figures that bind are the main bench's: 29 of 30 and 19 of 20 mutants, 100%
 of lines and 99.7% of branches.
+
+Release 1.1 (commit e5277d8)
+----------------------------
+
+The release run was ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone
+of commit e5277d8, beside the locked files (limits and testbench), into an
+empty build folder. It built the block from synthesis to GDS, ran the
+project's own checks, wrote the hand-off views, ran the whole sign-off with
+the release bars and read every view back. It took 92 minutes and passed::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 686 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS windermere: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The routed DEF is byte for byte that of run 19 (the record run on commit
+1ac9381), and the record check found every main figure within 2% of
+``signoff.csv``. The figures are therefore those of run 19 in the run record
+of release 1.1: setup +17.8 ps at SS, hold +9.7 ps at FF, 148.3 mW, cell area
+12,208.5 um2, 69,440 cells as sign-off counts them, a die of 40,320 um2, port
+skew 29.6 ps. The project's own checks gave the same results as on run 19
+(idle ratio 8.83%, SLVT 7.5%, 3,412 slice registers in 94 columns with none
+moved, the scan shift through all eight chains), and ``views-check`` passed all
+five views.
+
+At a release a second bench does not count, so the mutants figures that bind
+are the main bench's, as for release 1.0.

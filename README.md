@@ -22,9 +22,12 @@ locked files and signed off in one whole run (SIGNOFF PASS, 29 passed, the rest
 not applicable), with the project's own checks and the read-back of every
 hand-off view passing on the same routed database. Later commits change only
 documents and the sign-off record, so `make` builds the same layout from them.
-The release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
-the release commit, is recorded in [runs/release.rst](runs/release.rst). Nothing
-stands in the pending list.
+Release 1.1 is commit e5277d8, which adds only that record and documents. The
+release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
+e5277d8 beside the locked files, rebuilt run 19's routed DEF byte for byte and
+ended in SIGNOFF PASS (30 passed, lock, goals, faults and record judged), with
+the project's own checks and `views-check` passing; it is recorded in
+[runs/release.rst](runs/release.rst). Nothing stands in the pending list.
 
 ## Releases
 
@@ -36,7 +39,7 @@ standard-cell power at TT, idle ratio) on the release's routed database.
 | release | commit | layout | setup | hold | SLVT | cell area | std-cell power | idle ratio |
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | 77b219c | run 14 | +9.5 ps | +7.9 ps | 19.0% | 12,385 um2 | 66.535 mW | 8.27% |
-| 1.1 | see runs/release.rst (layout of 1ac9381) | run 19 | +17.8 ps | +9.7 ps | 7.5% | 12,209 um2 | 65.112 mW | 8.83% |
+| 1.1 | e5277d8 | run 19 | +17.8 ps | +9.7 ps | 7.5% | 12,209 um2 | 65.112 mW | 8.83% |
 
 Release 1.0's commit still builds its own layout: `make route` on a clean
 checkout of 77b219c gave a routed DEF byte for byte that of run 14 (checked
