@@ -43,9 +43,9 @@ ahb_hsize            in    3      hclk
 ahb_hwdata           in    32     hclk
 ahb_hready           in    1      hclk
 ahb_hreadyout        out   1      hclk   from a register
-ahb_hrdata           out   32     hclk   from a register
+ahb_hrdata           out   32     hclk   from a register (bits 8:7 from two in release 1.2)
 ahb_hresp            out   1      hclk   from a register
-irq                  out   1      hclk   level, from a register
+irq                  out   1      hclk   level, from a register (from two in release 1.2)
 scan_en              in    1             scan shift enable
 test_mode            in    1             test mode (reset bypass, clock gates by scan_en)
 scan_in              in    8             scan chain inputs, chain 7 on hclk, 0 to 6 on clk
@@ -118,8 +118,9 @@ offset name            access reset        fields
 0x00C  EVENTS          RW1C   0x0000_0000  [0] SP_FRAME_DONE, [1] KS_FRAME_DONE,
                                            [2] SP_FRAMING_ERROR, [3] KS_FRAMING_ERROR,
                                            [4] KS_RANGE_ERROR, [5] COEF_ACCESS_ERROR,
-                                           [6] CORE_RESET
-0x010  IRQ_ENABLE      RW     0x0000_0000  [6:0] one enable for each EVENTS bit
+                                           [6] CORE_RESET, [7] SP_SATURATION (1.2),
+                                           [8] KS_SATURATION (1.2)
+0x010  IRQ_ENABLE      RW     0x0000_0000  [8:0] one enable for each EVENTS bit ([8:7] in 1.2)
 0x020  CHIRP_LENGTH    RW     0x0000_00FF  shadow. [7:0] N/2 - 1 (N = 2 to 512)
 0x024  FRAME_LENGTH    RW     0x0000_007F  shadow. [6:0] M - 1 (M = 1 to 128)
 0x030  SP_P0           RW     0x0000_0000  shadow. phase at bin 0 (turns, 2^-32)
@@ -142,6 +143,66 @@ known). Each EVENTS bit is set by its event and cleared by writing 1 to it.
 
 SP_FRAME_DONE and KS_FRAME_DONE are set when the last beat of a frame (the
 ``_tlast`` beat of chirp M-1) moves at ``spec_out`` or ``ks_out``.
+
+Fields marked (1.2) exist from release 1.2 on. In a release 1.1 block they
+read as 0 and ignore writes, like any field not listed.
+
+Saturation events (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every output sample of a pass is rounded and saturated once (see
+*Windermere-RVP specification*, section Rounding and saturation). A sample is
+*saturated* when sat() changes its rounded I or its rounded Q, that is, when
+the rounded value lies outside -32768 to 32767. The phasor's own limit in the
+CORDIC (a phase of 0 gives cos = 32767) does not count, since it is not an
+output sample.
+
+SP_SATURATION is set by every beat that moves at ``spec_out`` (``_tvalid`` and
+``_tready`` high at a clk edge) and holds a saturated sample in either half,
+and KS_SATURATION likewise at ``ks_out``. A beat is judged when it moves, not
+when it is computed:
+
+- A beat held by back-pressure sets nothing until it moves.
+- After an abort, beats already accepted still finish at the output, and each
+  that holds a saturated sample sets the bit as it moves.
+- A core reset clears the beats in flight, which then never move and set
+  nothing. Bits already set in EVENTS stay set, because EVENTS is on the fabric
+  side.
+- A fabric reset clears EVENTS and IRQ_ENABLE. Beats that move while the fabric
+  side is in reset, or while the core is in reset as the fabric side sees it,
+  set nothing, like every other event.
+- At ``LANES`` = 1 the definition is the same: both samples of a beat count.
+- The bits are sticky, so several saturated beats, in one frame or in several,
+  leave one set bit until software clears it.
+
+Each saturation event reaches EVENTS through a toggle of its own, as every
+other core event does. The pass flips its toggle one clk cycle after the beat
+moves, and the fabric side sets the bit (and raises ``irq`` if the bit is
+enabled) three or four hclk edges after it samples the flipped toggle. A
+saturated beat that moves while the previous flip of the same toggle is still
+unacknowledged waits in a pending flag, and several such beats merge into one
+flip. The event is therefore seen in EVENTS no earlier than 3 hclk cycles and
+no later than 10 hclk cycles plus 5 clk cycles after the clk edge at which the
+beat moved: at the specified clocks, no later than 12 hclk cycles (30 ns).
+
+Events of different kinds travel on different toggles, so their order at the
+fabric need not be the order in the core. For the last beat of a frame,
+FRAME_DONE and the saturation bit of the same pass come from the same output
+edge, and the saturation bit can be set up to 1 hclk cycle before FRAME_DONE or
+up to 8 hclk cycles after it (7 hclk cycles plus 4 clk cycles in general).
+Software may rely on this: a read of EVENTS whose data phase ends 8 or more
+hclk cycles after the edge at which FRAME_DONE of a pass was set returns that
+pass's saturation bit set if any beat of that frame, or of an earlier frame
+since the bit was last cleared, held a saturated sample. The bit may also
+already hold a saturation of the next frame.
+
+``irq`` is the OR of two registers, both loaded on hclk: the one for EVENTS
+bits 6:0 and one for bits 8:7. Both follow the rule above for every enabled
+bit, so ``irq`` rises at the edge at which an enabled saturation bit is set
+and falls at the edge at which the last enabled bit is cleared. Like every
+AHB-Lite output, it is meant to be sampled on hclk. Bits 8:7 of
+``ahb_hrdata`` likewise come from a register of their own, loaded at the same
+edge as the rest of the read data.
 
 Commit
 ~~~~~~
