@@ -569,3 +569,108 @@ placement, and the rest of the logic is placed around them.
 The power grid has M1 and M2 followpins, M5 and M6 straps (M5 also over the
 macros to reach their M4 pins), M7 straps, and M8 and M9 straps in the SoC's
 pattern as the block's supply pins.
+
+Release 1.2: saturation events
+------------------------------
+
+Release 1.2 tells software which frames clipped. Each pass gets a sticky event
+bit (EVENTS[7] SP_SATURATION, EVENTS[8] KS_SATURATION, with IRQ_ENABLE[8:7]),
+set when a beat that the pass sends out holds a sample whose rounded I or Q
+sat() changed. The interface description gives the bits and when each is set
+(section Saturation events). Release 1.1 is signed off and integration holds its
+views, so the change is a functional ECO on release 1.1's routed database. The
+RTL, bench and scripts of release 1.1 stay as they are and still build run 19;
+the ECO's RTL, model and bench changes are patches that make applies to a copy.
+
+Function in the RTL
+~~~~~~~~~~~~~~~~~~~
+
+Every new signal starts from registers that release 1.1 already has, and ends
+in a new register, so that no released path gets logic added inside it.
+
+============================== ======================================== =====================
+new register                   loaded from                              clock
+============================== ======================================== =====================
+lane ``saturated_q``           the rounded sums (bits 17:15 of I and Q  spectral lane gate
+(spectral, one a lane)         of ``tree_s4_q``), with ``advance``      (as ``result_q``)
+lane ``saturated_q``           bits 17:15 of I and Q of ``tree_k6_q``   keystone lanes gate
+(keystone, one a lane)                                                  (as ``result_q``)
+output skid ``entry_q[e][67]`` the OR of the lanes' flags, as the beat  clk (spectral),
+(both passes)                  enters                                   reader gate (keystone)
+``entry_saturated_q[10:0]``    the flag, as the beat enters the         keystone reader gate
+(keystone output buffer)       keystone output buffer
+``saturation_q`` (each pass)   flagged beat moving at the output        as ``frame_done``
+                               (``_tvalid``, ``_tready``, bit 67)
+``toggle_q``, ``pending_q``    ``saturation_q``, two new event kinds    clk (free)
+[6:5] of the event crossing    of the crossing
+synchronizer stages            three flops each way for each kind       hclk / clk
+``seen_q[6:5]``                arrived toggles                          hclk
+``events_q[8:7]``,             as bits 6:0, RW1C and RW                 hclk
+``irq_enable_q[8:7]``
+``irq_high_q``                 enabled bits 8:7                         hclk
+``rdata_high_q[1:0]``          EVENTS or IRQ_ENABLE bits 8:7 of the     hclk
+                               read view, loaded as ``rdata_q``
+============================== ======================================== =====================
+
+At one lane the even sample's flag waits in ``even_saturated_q`` beside
+``even_result_q``, and the beat's flag is the OR of both. The flag travels
+with its beat through the output skid (bit 67) and, in the keystone pass,
+through the 11-entry output buffer in registers of its own, so that it is judged
+where the beat moves and back-pressure, aborts and resets treat it exactly as
+they treat the beat. The keystone buffer's entries keep their names, since the
+ECO matches registers by name.
+
+Three released paths must change, because the new bits leave the block on
+released ports. ``irq`` becomes ``irq_q`` OR ``irq_high_q``, and
+``ahb_hrdata[8:7]`` become ``rdata_q[8:7]`` OR ``rdata_high_q``. Each gets one
+OR gate between its released register and its port buffer, in hclk with the
+AHB-Lite port budget of 1.25 ns. Everywhere else new logic only adds loads to
+released nets: the top three bits of each rounded sum (12 flop outputs in each
+pass), ``advance`` and the output skids' pointers, counts and ``_tready``
+inputs, the keystone buffer's pointers and push, the event crossing's holds and
+the register file's write and read decode.
+
+The ECO adds 46 registers: 25 on clk, 9 on hclk and 12 synchronizer stages.
+
+ECO on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The functional ECO is a scripted stage of its own on release 1.1's routed
+database (the post-route repair stage of the released flow is already called
+``eco``, so the functional one is called ``saturation``). Its steps:
+
+1. The patched RTL is synthesized with the released synthesis script. Its new
+   registers are those whose names release 1.1 lacks. For each, the stage
+   copies the fan-in cone of its D pin from that netlist into the database, up
+   to registers and ports that both netlists have, with new instance and net
+   names. A cone input on a released register takes that register's output
+   net, and one on an input port takes the port buffer's output. The three OR
+   gates at ``irq`` and ``ahb_hrdata[8:7]`` are added by hand, ahead of each
+   port buffer, so that the released inverter behind each register keeps its
+   load.
+2. New registers are scan flops (SDFH), like the released ones, except the
+   synchronizer stages, which stay plain flops and off the chains as the
+   released synchronizers do. Each scan flop is stitched into the nearest link
+   of an existing chain of its own clock (chain 7 for hclk, chains 0 to 6 for
+   clk), between two flops that were neighbours on it, and takes ``scan_en``
+   from the nearest leaf of its buffer tree.
+3. Each new register is clocked from the nearest leaf net of the existing
+   tree below the same clock gate as its RTL register (the clk or hclk free
+   tree where the RTL has no gate). No clock tree cell is added, moved or
+   resized.
+4. New cells are placed in free sites next to the cells that they connect to.
+   Fillers and decaps in the way give way and come back where room is left;
+   every released cell is locked. Only the touched nets (new nets and released
+   nets that gained a pin) are routed again, incrementally.
+5. Setup and hold on the new logic are repaired by sizing new cells and by
+   buffers in free sites. A released cell may be resized only where the new
+   size fits its own site.
+
+Ports, pins, the outline, macros, the power grid, the slice registers and the
+clock tree stay where they are. Sign-off's configuration windermere-eco holds
+the ECO's database to release 1.1's (ports, pins, pin order, outline and
+placement, with each removed filler or decap listed), proves the ECO's netlist
+equal to the synthesis of the patched RTL and to the patched RTL, and runs the
+patched bench. Its own targets are no moved cell, worst setup at SS of at
+least +9.5 ps and worst hold at FF of at least +7.9 ps (release 1.0's), SLVT at
+most 12% and the idle ratio within the specification's 15%.
