@@ -1,0 +1,120 @@
+# Functional ECO of release 1.2 (saturation events), for inclusion in the top Makefile
+# after the other tool includes. Release 1.1's files stay as they are: the patches in
+# eco/saturation/ go onto a copy in build/, whose synthesis gives the cells that the
+# ECO stage adds to release 1.1's routed database.
+
+ECO_DIR := $(ROOT_DIR)/build/eco_saturation
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(addprefix $(ROOT_DIR)/eco/saturation/,rtl.patch model.patch tb.patch)
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_NETLIST := $(ECO_DIR)/synth/synth.v
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
+
+.PHONY: eco-source eco-synth eco-cones eco-stage eco-stage-bad eco-gds eco-four-state eco-equivalence eco-equivalence-bad
+
+# Patched copy
+# The design file of the copy names its sources from the project's root, as sign-off reads it.
+$(ECO_DESIGN): $(ECO_PATCHES) $(DESIGN_JSON) $(DESIGN_FILES) $(wildcard $(ROOT_DIR)/model/*.sv $(ROOT_DIR)/tb/*.sv)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cd $(ROOT_DIR) && cp -r rtl model tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch -s < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	python3 -c 'import json,sys; d = json.load(open(sys.argv[1])); p = sys.argv[2]; \
+	    d["files"] = [p + "/" + f for f in d["files"]]; d["bench"]["files"] = [p + "/" + f for f in d["bench"]["files"]]; \
+	    d["model"] = p + "/" + d["model"]; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
+	    $(ECO_SRC)/design.json build/eco_saturation/src $@
+
+eco-source: $(ECO_DESIGN)
+
+# Synthesis of the patched RTL, with release 1.1's script
+$(ECO_NETLIST): $(ECO_DESIGN) $(SYNTH_SCRIPT) $(ROOT_DIR)/constraints/windermere_func.sdc
+	mkdir -p $(dir $@)
+	cd $(ROOT_DIR) && LANES=2 $(SYNTH) $(SYNTH_SCRIPT) $(dir $@) $(ECO_FILES) > $(dir $@)/synth.log 2>&1 || { tail -20 $(dir $@)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(dir $@)/synth.log
+
+eco-synth: $(ECO_NETLIST)
+
+# New registers and their cones
+$(ECO_LAYOUT)/cones.tcl: $(ECO_NETLIST) $(NETLIST) $(ROOT_DIR)/eco/saturation/cones.py
+	mkdir -p $(ECO_LAYOUT)
+	python3 $(ROOT_DIR)/eco/saturation/cones.py $(ECO_NETLIST) $(NETLIST) $@ > $(ECO_LAYOUT)/cones.log
+	head -1 $(ECO_LAYOUT)/cones.log
+
+eco-cones: $(ECO_LAYOUT)/cones.tcl
+
+# The ECO stage on release 1.1's routed database
+ECO_STAGE_ENV = BUILD_DIR=$(ECO_LAYOUT) ECO_START=$(BUILD_DIR)/eco.odb ECO_SLICES=$(BUILD_DIR)/slices.tsv
+$(ECO_LAYOUT)/saturation.odb: $(BUILD_DIR)/eco.odb $(ECO_LAYOUT)/cones.tcl $(ROOT_DIR)/eco/saturation/saturation.tcl $(FLOW)/setup.tcl
+	cd $(ROOT_DIR) && $(ECO_STAGE_ENV) ECO_CONES=$(ECO_LAYOUT)/cones.tcl /usr/bin/time -f "saturation: %e s, %M kB" \
+	    $(LAYOUT) $(LAYOUT_FLAGS) -log $(ECO_LAYOUT)/saturation.log $(ROOT_DIR)/eco/saturation/saturation.tcl > /dev/null \
+	    2> $(ECO_LAYOUT)/saturation.time || { tail -20 $(ECO_LAYOUT)/saturation.log; exit 1; }
+	cat $(ECO_LAYOUT)/saturation.time
+	grep "^saturation: .*\(added\|stitched\|gave way\|hold buffers\)" $(ECO_LAYOUT)/saturation.log
+
+eco-stage: $(ECO_LAYOUT)/saturation.odb
+
+# The stage must stop on a cone that reads a register the database lacks
+eco-stage-bad: $(ECO_LAYOUT)/cones.tcl $(BUILD_DIR)/eco.odb
+	mkdir -p $(ECO_DIR)/bad_stage
+	sed '0,/register {u_host.fabric_reset_q\$$_DFF_P_}/s//register {u_host.fabric_reset_lost_q$$_DFF_P_}/' $< > $(ECO_DIR)/bad_stage/cones.tcl
+	grep -q fabric_reset_lost_q $(ECO_DIR)/bad_stage/cones.tcl
+	if cd $(ROOT_DIR) && BUILD_DIR=$(ECO_DIR)/bad_stage ECO_START=$(BUILD_DIR)/eco.odb ECO_SLICES=$(BUILD_DIR)/slices.tsv \
+	    ECO_CONES=$(ECO_DIR)/bad_stage/cones.tcl $(LAYOUT) $(LAYOUT_FLAGS) -log $(ECO_DIR)/bad_stage/saturation.log \
+	    $(ROOT_DIR)/eco/saturation/saturation.tcl > /dev/null 2>&1; then echo "the ECO stage passed a cone with a missing register"; exit 1; fi
+	grep "register u_host.fabric_reset_lost_q\$$_DFF_P_ is not in the database" $(ECO_DIR)/bad_stage/saturation.log
+
+# GDS of the ECO's database
+$(ECO_LAYOUT)/saturation.gds: $(ECO_LAYOUT)/saturation.odb $(FLOW)/gds.py
+	cd $(ROOT_DIR) && $(KLAYOUT) -zz -r $(FLOW)/gds.py -rd def_file=$(ECO_LAYOUT)/saturation.def -rd gds_file=$@ > $(ECO_LAYOUT)/gds.log 2>&1 || { tail -20 $(ECO_LAYOUT)/gds.log; exit 1; }
+	grep "^gds:" $(ECO_LAYOUT)/gds.log
+
+eco-gds: $(ECO_LAYOUT)/saturation.gds
+
+# The released checks read a routed block under the released flow's file names, so the
+# ECO's files are linked under those names in a folder of their own.
+ECO_VIEW := $(ECO_DIR)/routed
+ECO_LINKS := eco.odb:../layout/saturation.odb eco.spef:../layout/saturation.spef final.def:../layout/saturation.def \
+	final.v:../layout/saturation.v final.gds:../layout/saturation.gds eco.log:../layout/saturation.log \
+	route.drc.rpt:../layout/saturation.drc.rpt scan_chains.tsv:../layout/scan_chains.tsv slices.tsv:../../flow/slices.tsv
+ECO_OLD := $(foreach link,$(ECO_LINKS),-o $(ECO_VIEW)/$(firstword $(subst :, ,$(link))))
+ECO_MAKE = $(MAKE) --no-print-directory $(ECO_OLD) BUILD_DIR=$(ECO_VIEW) DESIGN_JSON=$(ECO_DESIGN) DESIGN_FILES="$(ECO_FILES)"
+
+.PHONY: eco-view
+eco-view: $(ECO_LAYOUT)/saturation.gds
+	mkdir -p $(ECO_VIEW)
+	cd $(ECO_VIEW) && for link in $(ECO_LINKS); do ln -sfn $${link#*:} $${link%%:*}; done
+
+# Four-state run of the patched RTL
+eco-four-state: $(ECO_DESIGN)
+	mkdir -p $(ECO_DIR)/four_state
+	python3 -c 'import json,sys; d = json.load(open(sys.argv[1])); print("\n".join([sys.argv[2]] + d["files"] + ["rtl/macro_models/fakeram_256x64.sv", "rtl/macro_models/fakeram7_128x64.sv"] + d["bench"]["files"]))' \
+	    $(ECO_DESIGN) $(CELL_MODELS) > $(ECO_DIR)/four_state/files.f
+	cd $(ROOT_DIR) && $(POPPY) sim -f $(ECO_DIR)/four_state/files.f --top windermere_tb --seed $(SIM_SEED) --threads 3 --timescale 1ns/1ps \
+	    +test=$(SIM_RUN) +period_ns=0.709 > $(ECO_DIR)/four_state/$(SIM_RUN).log 2>&1 || { tail -20 $(ECO_DIR)/four_state/$(SIM_RUN).log; exit 1; }
+	tail -1 $(ECO_DIR)/four_state/$(SIM_RUN).log | grep -qx "BENCH PASS" || { tail -20 $(ECO_DIR)/four_state/$(SIM_RUN).log; exit 1; }
+	@echo "eco four-state $(SIM_RUN): BENCH PASS"
+
+# Equivalence of the ECO's netlist with the patched RTL, and a netlist with one gate
+# changed that must be found
+ECO_EQ = EQ_NETLIST=$(ECO_LAYOUT)/saturation.v EQ_SOURCES="$(ECO_FILES)" EQ_STAGES=$(ECO_DIR)/synth/stages
+
+eco-equivalence: $(ECO_LAYOUT)/saturation.odb
+	$(MAKE) --no-print-directory -o $(ECO_LAYOUT)/saturation.v equivalence $(ECO_EQ) EQ_RUN=$(ROOT_DIR)/build/equivalence/eco_saturation
+
+eco-equivalence-bad: $(ECO_LAYOUT)/saturation.odb
+	$(MAKE) --no-print-directory -o $(ECO_LAYOUT)/saturation.v equivalence-bad $(ECO_EQ) EQ_BROKEN=$(ROOT_DIR)/build/equivalence/eco_broken
+
+# The patched bench must fail on the patched RTL with one saturation mutant in it
+ECO_BAD_MUTANT ?= $(ROOT_DIR)/tests/cases/saturation_mutants/01_spectral_flag_stuck_low.patch
+eco-bench-bad: $(ECO_DESIGN)
+	rm -rf $(ECO_DIR)/bad_bench && mkdir -p $(ECO_DIR)/bad_bench
+	cp -r $(ECO_SRC)/rtl $(ECO_DIR)/bad_bench/
+	patch -d $(ECO_DIR)/bad_bench -p1 --forward --no-backup-if-mismatch -s < $(ECO_BAD_MUTANT)
+	python3 -c 'import json,sys; d = json.load(open(sys.argv[1])); print("\n".join([sys.argv[2]] + [f.replace(sys.argv[3], sys.argv[4]) for f in d["files"]] + ["rtl/macro_models/fakeram_256x64.sv", "rtl/macro_models/fakeram7_128x64.sv"] + d["bench"]["files"]))' \
+	    $(ECO_DESIGN) $(CELL_MODELS) build/eco_saturation/src/rtl build/eco_saturation/bad_bench/rtl > $(ECO_DIR)/bad_bench/files.f
+	if cd $(ROOT_DIR) && $(POPPY) sim -f $(ECO_DIR)/bad_bench/files.f --top windermere_tb --seed $(SIM_SEED) --threads 3 --timescale 1ns/1ps \
+	    +test=saturation +period_ns=0.709 > $(ECO_DIR)/bad_bench/saturation.log 2>&1 && tail -1 $(ECO_DIR)/bad_bench/saturation.log | grep -qx "BENCH PASS"; \
+	    then echo "the patched bench passed a saturation mutant"; exit 1; fi
+	grep -m1 "BENCH FAIL" $(ECO_DIR)/bad_bench/saturation.log
