@@ -45,7 +45,7 @@ ahb_hready           in    1      hclk
 ahb_hreadyout        out   1      hclk   from a register
 ahb_hrdata           out   32     hclk   from a register (bits 8:7 from two in release 1.2)
 ahb_hresp            out   1      hclk   from a register
-irq                  out   1      hclk   level, from a register (from two in release 1.2)
+irq                  out   1      hclk   level, from a register
 scan_en              in    1             scan shift enable
 test_mode            in    1             test mode (reset bypass, clock gates by scan_en)
 scan_in              in    8             scan chain inputs, chain 7 on hclk, 0 to 6 on clk
@@ -167,7 +167,9 @@ when it is computed:
   that holds a saturated sample sets the bit as it moves.
 - A core reset clears the beats in flight, which then never move and set
   nothing. Bits already set in EVENTS stay set, because EVENTS is on the fabric
-  side.
+  side. The reset also clears the toggles and pending flags of the crossing, so
+  the event of a beat that moved up to 12 hclk cycles (30 ns) before the reset
+  may be lost, as an event of any other kind may be. CORE_RESET marks it.
 - A fabric reset clears EVENTS and IRQ_ENABLE. Beats that move while the fabric
   side is in reset, or while the core is in reset as the fabric side sees it,
   set nothing, like every other event.
@@ -188,21 +190,33 @@ beat moved: at the specified clocks, no later than 12 hclk cycles (30 ns).
 Events of different kinds travel on different toggles, so their order at the
 fabric need not be the order in the core. For the last beat of a frame,
 FRAME_DONE and the saturation bit of the same pass come from the same output
-edge, and the saturation bit can be set up to 1 hclk cycle before FRAME_DONE or
-up to 8 hclk cycles after it (7 hclk cycles plus 4 clk cycles in general).
-Software may rely on this: a read of EVENTS whose data phase ends 8 or more
-hclk cycles after the edge at which FRAME_DONE of a pass was set returns that
-pass's saturation bit set if any beat of that frame, or of an earlier frame
-since the bit was last cleared, held a saturated sample. The bit may also
-already hold a saturation of the next frame.
+edge. The saturation bit can be set up to 8 hclk cycles after FRAME_DONE (7
+hclk cycles plus 4 clk cycles in general). It can also be set first: by 1 hclk
+cycle when both toggles were free, and by more when FRAME_DONE itself waits
+behind the previous frame's, which happens only with frames shorter than about
+40 clk cycles.
 
-``irq`` is the OR of two registers, both loaded on hclk: the one for EVENTS
-bits 6:0 and one for bits 8:7. Both follow the rule above for every enabled
-bit, so ``irq`` rises at the edge at which an enabled saturation bit is set
-and falls at the edge at which the last enabled bit is cleared. Like every
-AHB-Lite output, it is meant to be sampled on hclk. Bits 8:7 of
-``ahb_hrdata`` likewise come from a register of their own, loaded at the same
-edge as the rest of the read data.
+Software may rely on the following. A read's data is loaded at the edge that
+ends its address phase and does not see an event set at that edge.
+
+- A read of EVENTS whose address phase ends 9 or more hclk cycles after the
+  edge at which a pass's FRAME_DONE was set (so whose data phase ends 10 or
+  more cycles after it) returns that pass's saturation bit set if any beat of
+  that frame, or of an earlier frame since the bit was last cleared, held a
+  saturated sample. The bit may also already hold a saturation of the next
+  frame.
+- A frame ended by an abort has no FRAME_DONE. Once a read of STATUS returns
+  the pass's BUSY bit clear, every beat of the pass has moved, and a read of
+  EVENTS whose address phase ends 12 or more hclk cycles after that STATUS
+  read's returns every saturation of those beats.
+
+``irq`` stays a single register over all nine bits, so it rises at the edge at
+which an enabled saturation bit is set and falls at the edge at which the last
+enabled bit is cleared. Bits 8:7 of ``ahb_hrdata`` come from a register of
+their own, loaded at the same edge as the rest of the read data and ORed with
+bits 8:7 of the released read data register, which are 0 in reads of EVENTS
+and IRQ_ENABLE. Like every AHB-Lite output, ``ahb_hrdata`` is meant to be
+sampled on hclk at the end of the data phase.
 
 Commit
 ~~~~~~

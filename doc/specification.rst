@@ -593,10 +593,12 @@ new register                   loaded from                              clock
 ============================== ======================================== =====================
 lane ``saturated_q``           the rounded sums (bits 17:15 of I and Q  spectral lane gate
 (spectral, one a lane)         of ``tree_s4_q``), with ``advance``      (as ``result_q``)
-lane ``saturated_q``           bits 17:15 of I and Q of ``tree_k6_q``   keystone lanes gate
-(keystone, one a lane)                                                  (as ``result_q``)
-output skid ``entry_q[e][67]`` the OR of the lanes' flags, as the beat  clk (spectral),
-(both passes)                  enters                                   reader gate (keystone)
+lane ``saturated_q``           the rounded sums (bits 19:15 of I and Q  keystone lanes gate
+(keystone, one a lane)         of ``tree_k6_q``)                        (as ``result_q``)
+output skid ``entry_q[e][67]`` spectral: the OR of the lanes' flags as  clk (spectral),
+(both passes)                  the beat enters; keystone: the flag of   reader gate (keystone,
+                               the beat leaving the output buffer, or   as the skid's other
+                               of the result passing straight in        bits)
 ``entry_saturated_q[10:0]``    the flag, as the beat enters the         keystone reader gate
 (keystone output buffer)       keystone output buffer
 ``saturation_q`` (each pass)   flagged beat moving at the output        as ``frame_done``
@@ -607,10 +609,15 @@ synchronizer stages            three flops each way for each kind       hclk / c
 ``seen_q[6:5]``                arrived toggles                          hclk
 ``events_q[8:7]``,             as bits 6:0, RW1C and RW                 hclk
 ``irq_enable_q[8:7]``
-``irq_high_q``                 enabled bits 8:7                         hclk
 ``rdata_high_q[1:0]``          EVENTS or IRQ_ENABLE bits 8:7 of the     hclk
                                read view, loaded as ``rdata_q``
 ============================== ======================================== =====================
+
+A rounded sum is 18 bits wide in the spectral pass (33 bits less 15 of
+fraction) and 20 bits in the keystone pass (31 less 11), and sat() changes it
+unless every bit from bit 15 up is equal. The keystone test therefore looks at
+five bits of each component: with all eight taps at -2048 and every sample at
+-32768, the rounded sum is 2^18, whose bits 17:15 are all 0.
 
 At one lane the even sample's flag waits in ``even_saturated_q`` beside
 ``even_result_q``, and the beat's flag is the OR of both. The flag travels
@@ -621,16 +628,25 @@ they treat the beat. The keystone buffer's entries keep their names, since the
 ECO matches registers by name.
 
 Three released paths must change, because the new bits leave the block on
-released ports. ``irq`` becomes ``irq_q`` OR ``irq_high_q``, and
-``ahb_hrdata[8:7]`` become ``rdata_q[8:7]`` OR ``rdata_high_q``. Each gets one
-OR gate between its released register and its port buffer, in hclk with the
-AHB-Lite port budget of 1.25 ns. Everywhere else new logic only adds loads to
-released nets: the top three bits of each rounded sum (12 flop outputs in each
-pass), ``advance`` and the output skids' pointers, counts and ``_tready``
-inputs, the keystone buffer's pointers and push, the event crossing's holds and
-the register file's write and read decode.
+released ports. ``irq_q`` now covers all nine EVENTS bits, so its D input gets
+one OR gate that adds the enabled bits 8:7, taken from the D inputs of the new
+EVENTS and IRQ_ENABLE registers. ``irq`` thus stays a single register and
+cannot glitch. ``ahb_hrdata[8:7]`` become ``rdata_q[8:7]`` OR ``rdata_high_q``,
+with one OR gate between each released register and its port buffer. All
+three are in hclk, where the paths keep more than 500 ps. Everywhere else new
+logic only adds loads to released nets: the top bits of each rounded sum (12
+flop outputs in the spectral pass, 20 in the keystone pass), ``advance`` and
+the output skids' pointers, counts and ``_tready`` inputs, the keystone
+buffer's pointers and push, the event crossing's holds and the register file's
+write and read decode.
 
-The ECO adds 46 registers: 25 on clk, 9 on hclk and 12 synchronizer stages.
+The new event kinds cross exactly as the released ones do. While either side
+is in reset the toggles, pending flags and edge detectors of both kinds are
+held at 0, so a fabric reset leaves no pending saturation behind it, and a core
+reset can lose an event that had not crossed yet (the interface description
+says so).
+
+The ECO adds 45 registers: 25 on clk, 8 on hclk and 12 synchronizer stages.
 
 ECO on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -643,28 +659,36 @@ database (the post-route repair stage of the released flow is already called
    registers are those whose names release 1.1 lacks. For each, the stage
    copies the fan-in cone of its D pin from that netlist into the database, up
    to registers and ports that both netlists have, with new instance and net
-   names. A cone input on a released register takes that register's output
-   net, and one on an input port takes the port buffer's output. The three OR
-   gates at ``irq`` and ``ahb_hrdata[8:7]`` are added by hand, ahead of each
-   port buffer, so that the released inverter behind each register keeps its
-   load.
+   names. A cone input on a released register or on an input port's buffer
+   reads that net through a tap, a buffer of its own placed beside the net's
+   driver, so that the released path sees one more pin and no long wire. The
+   OR gate at ``irq_q``'s D input and the two at ``ahb_hrdata[8:7]``, ahead of
+   each port buffer, are added by hand, so that every released cell keeps its
+   loads.
 2. New registers are scan flops (SDFH), like the released ones, except the
    synchronizer stages, which stay plain flops and off the chains as the
-   released synchronizers do. Each scan flop is stitched into the nearest link
-   of an existing chain of its own clock (chain 7 for hclk, chains 0 to 6 for
-   clk), between two flops that were neighbours on it, and takes ``scan_en``
-   from the nearest leaf of its buffer tree.
+   released synchronizers do. Each scan flop is stitched into an existing chain
+   of its own clock (chain 7 for hclk, chains 0 to 6 for clk), ahead of the
+   nearest released scan flop on its own clock leaf, and takes that flop's
+   ``scan_en`` net. Slice registers are passed over, so that each slice keeps
+   its bits next to each other on the chain, and no clk chain takes more than
+   twelve new flops, so that the clk chains stay within 1% of each other. Each
+   new flop inverts the chain after it (SDFH has only QN), so the stage writes
+   the chain table anew, and the scan shift traces the polarity from the
+   netlist as before.
 3. Each new register is clocked from the nearest leaf net of the existing
    tree below the same clock gate as its RTL register (the clk or hclk free
-   tree where the RTL has no gate). No clock tree cell is added, moved or
-   resized.
+   tree where the RTL has no gate). A leaf here drives at least four register
+   clock pins, which leaves out the window banks' enable registers and their
+   private buffers (their port skew is the closest to sign-off's limit). No
+   clock tree cell is added, moved or resized.
 4. New cells are placed in free sites next to the cells that they connect to.
    Fillers and decaps in the way give way and come back where room is left;
    every released cell is locked. Only the touched nets (new nets and released
    nets that gained a pin) are routed again, incrementally.
-5. Setup and hold on the new logic are repaired by sizing new cells and by
-   buffers in free sites. A released cell may be resized only where the new
-   size fits its own site.
+5. Hold ends under 10 ps on new cells, or on chain links that a new flop
+   drives, get a buffer in front of the pin, in free sites. No released cell is
+   resized or buffered.
 
 Ports, pins, the outline, macros, the power grid, the slice registers and the
 clock tree stay where they are. Sign-off's configuration windermere-eco holds
