@@ -107,7 +107,7 @@ eco-equivalence-bad: $(ECO_LAYOUT)/saturation.odb
 	$(MAKE) --no-print-directory -o $(ECO_LAYOUT)/saturation.v equivalence-bad $(ECO_EQ) EQ_BROKEN=$(ROOT_DIR)/build/equivalence/eco_broken
 
 # The patched bench must fail on the patched RTL with one saturation mutant in it
-ECO_BAD_MUTANT ?= $(ROOT_DIR)/tests/cases/saturation_mutants/01_spectral_flag_stuck_low.patch
+ECO_BAD_MUTANT ?= $(ROOT_DIR)/tests/cases/saturation_mutants/01_sp_lane_flag_stuck_low.patch
 eco-bench-bad: $(ECO_DESIGN)
 	rm -rf $(ECO_DIR)/bad_bench && mkdir -p $(ECO_DIR)/bad_bench
 	cp -r $(ECO_SRC)/rtl $(ECO_DIR)/bad_bench/
@@ -118,3 +118,47 @@ eco-bench-bad: $(ECO_DESIGN)
 	    +test=saturation +period_ns=0.709 > $(ECO_DIR)/bad_bench/saturation.log 2>&1 && tail -1 $(ECO_DIR)/bad_bench/saturation.log | grep -qx "BENCH PASS"; \
 	    then echo "the patched bench passed a saturation mutant"; exit 1; fi
 	grep -m1 "BENCH FAIL" $(ECO_DIR)/bad_bench/saturation.log
+
+# Every mutant of the new logic in tests/cases/saturation_mutants/ must make some run of
+# the patched bench fail: at two lanes, or at one lane for the one-lane code. A mutant
+# that survives both is listed and fails the step.
+ECO_MUTANTS := $(sort $(wildcard $(ROOT_DIR)/tests/cases/saturation_mutants/*.patch))
+ECO_MUTANT_RUNS := saturation workload random errors coefficients reconfigure short_frames long_frames core_reset fabric_reset reset_sweep reset_both
+.PHONY: eco-saturation-mutants
+eco-saturation-mutants: $(ECO_DESIGN)
+	@test -n "$(ECO_MUTANTS)" || { echo "eco mutants: no mutants in tests/cases/saturation_mutants"; exit 1; }
+	rm -rf $(ECO_DIR)/mutants && mkdir -p $(ECO_DIR)/mutants
+	@survivors=""; \
+	for patch in $(ECO_MUTANTS); do \
+	    name=$$(basename $$patch .patch); work=$(ECO_DIR)/mutants/$$name; \
+	    mkdir -p $$work && cp -r $(ECO_SRC)/rtl $$work/ || exit 1; \
+	    patch -d $$work -p1 --forward --no-backup-if-mismatch -s < $$patch || { echo "eco mutants: $$name does not apply"; exit 1; }; \
+	    python3 -c 'import json,sys; d = json.load(open(sys.argv[1])); print("\n".join([sys.argv[2]] + [f.replace(sys.argv[3], sys.argv[4]) for f in d["files"]] + ["rtl/macro_models/fakeram_256x64.sv", "rtl/macro_models/fakeram7_128x64.sv"] + d["bench"]["files"]))' \
+	        $(ECO_DESIGN) $(CELL_MODELS) build/eco_saturation/src/rtl $$work/rtl > $$work/files.f || exit 1; \
+	    caught=""; \
+	    for lanes in 2 1; do \
+	        define=$$(test $$lanes = 1 && echo "-D BENCH_LANES_1"); \
+	        for run in $(ECO_MUTANT_RUNS); do \
+	            (cd $(ROOT_DIR) && timeout 300 $(POPPY) sim -f $$work/files.f $$define --top windermere_tb --seed $(SIM_SEED) --threads 2 \
+	                --timescale 1ns/1ps +test=$$run +period_ns=0.709 > $$work/$$run.$$lanes.log 2>&1); \
+	            if ! tail -1 $$work/$$run.$$lanes.log | grep -qx "BENCH PASS"; then caught="$$run at $$lanes lane(s)"; break 2; fi; \
+	        done; \
+	    done; \
+	    if [ -n "$$caught" ]; then echo "eco mutants: $$name caught by $$caught"; \
+	    else echo "eco mutants: $$name SURVIVED"; survivors="$$survivors $$name"; fi; \
+	done; \
+	test -z "$$survivors" || { echo "eco mutants: survivors:$$survivors"; exit 1; }
+	@echo "eco mutants: all $(words $(ECO_MUTANTS)) caught"
+
+# The patched bench at one lane: every run must end in BENCH PASS
+.PHONY: eco-bench-lanes1
+eco-bench-lanes1: $(ECO_DESIGN)
+	mkdir -p $(ECO_DIR)/lanes1
+	python3 -c 'import json,sys; d = json.load(open(sys.argv[1])); print("\n".join([sys.argv[2]] + d["files"] + ["rtl/macro_models/fakeram_256x64.sv", "rtl/macro_models/fakeram7_128x64.sv"] + d["bench"]["files"]))' \
+	    $(ECO_DESIGN) $(CELL_MODELS) > $(ECO_DIR)/lanes1/files.f
+	@failed=""; for run in $(ECO_MUTANT_RUNS); do \
+	    (cd $(ROOT_DIR) && $(LANES1_SIM) -f $(ECO_DIR)/lanes1/files.f +test=$$run > $(ECO_DIR)/lanes1/$$run.log 2>&1); \
+	    if tail -1 $(ECO_DIR)/lanes1/$$run.log | grep -qx "BENCH PASS"; then echo "eco one lane $$run: BENCH PASS"; \
+	    else tail -5 $(ECO_DIR)/lanes1/$$run.log; echo "eco one lane $$run: failed"; failed="$$failed $$run"; fi; \
+	done; \
+	test -z "$$failed" || { echo "eco one lane: failed:$$failed"; exit 1; }
