@@ -121,12 +121,12 @@ eco-lef-bad: eco-views
 	if python3 tests/lef_frame.py $(ECO_DIR)/views/windermere.lef $(ECO_DIR)/bad_pin.lef > $(ECO_DIR)/bad_pin.log 2>&1; then echo "the frame check passed a moved pin"; exit 1; fi
 	grep "FAIL" $(ECO_DIR)/bad_pin.log
 
-eco-signoff-checks: eco-checks eco-four-state eco-scan-shift eco-idle-ratio eco-views eco-lef
+eco-signoff-checks: eco-checks eco-four-state eco-bench-lanes1 eco-saturation-mutants eco-scan-shift eco-idle-ratio eco-views eco-lef
 
 # The test command of the README and of CI. Every step runs, except that a
 # failed synthesis or placement stops the steps that need its result.
 CI_STEPS := model-check bench mutants coverage four-state four-state-bad bench-lanes1 bench-lanes1-bad synth layout checks check-floorplan-bad check-outline-bad early route flow-results flow-results-bad vt-share vt-share-bad scan-shift scan-shift-bad idle-ratio idle-ratio-bad views views-check-bad slices-check-bad equivalence equivalence-bad \
-	eco-bench eco-bench-bad eco-mutants eco-coverage eco-stage eco-stage-bad eco-equivalence eco-equivalence-bad
+	eco-bench eco-bench-bad eco-mutants eco-coverage eco-saturation-mutants eco-bench-lanes1 eco-stage eco-stage-bad eco-equivalence eco-equivalence-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \

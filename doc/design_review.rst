@@ -103,3 +103,60 @@ passed, 2 hold buffers on 2 of the 1,476 macro inputs).
      - The partner's reset asserts asynchronously into running synchronous logic, so one flop of a pair can clear and the other not, giving a false request.
      - The partner-reset synchronizer is followed by two plain flops before any logic uses it, and the toggle synchronizers have three flops.
      - ``reset_sweep`` (each reset at 16 phases against the other clock); the ``crossings`` check of sign-off, which passes on run 14
+
+Release 1.2
+-----------
+
+Release 1.2's plan (the specification's section Release 1.2: saturation
+events, and the interface description's section Saturation events) was given
+with the requirements and the interface description to a reviewer who had no
+part in it, before the ECO was laid out. The reviewer worked the cases of the
+last beat of a frame, an abort, each reset, one lane, a second saturation in
+flight and the ECO's scan, clock and port changes, and found the seven faults
+below. The plan was fixed before the ECO stage was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R3-1
+     - high
+     - The plan judged the keystone flag on bits 17:15 of the rounded sum, as in the spectral pass, but the keystone sum rounds to 20 bits. All eight taps at -2048 with samples of -32768 round to 2^18, which saturates with bits 17:15 all 0.
+     - The flag tests every bit from bit 15 up in both passes (bits 19:15 in the keystone pass); the RTL already did, and the plan's text was wrong.
+     - bench run ``saturation`` (full-scale coefficient table); sign-off's ``rtl`` and ``equiv`` on the ECO's netlist
+   * - R3-2
+     - medium
+     - The rule for software gave a read 8 hclk cycles after FRAME_DONE, but a read's data is loaded at the end of its address phase and misses an event set at that edge, so a saturation set 8 cycles after FRAME_DONE is missed.
+     - The interface now asks for an address phase that ends 9 or more cycles after FRAME_DONE (a data phase ending 10 or more after).
+     - bench run ``saturation`` (bound of 8 hclk cycles after FRAME_DONE checked on every flagged last beat)
+   * - R3-3
+     - medium
+     - A frame ended by an abort has no FRAME_DONE, and STATUS's BUSY can read 0 about 3 hclk cycles after the last beat moved, while its saturation can arrive up to 11.4 cycles later.
+     - The interface gives a read of EVENTS 12 or more hclk cycles after the STATUS read that returns BUSY clear.
+     - bench run ``saturation`` (abort with flagged beats in flight; bound of 12 hclk cycles from the beat's move)
+   * - R3-4
+     - medium
+     - ``irq`` as the OR of ``irq_q`` and a new ``irq_high_q`` can pulse low when software clears the last enabled low bit at the edge at which a saturation sets its bit.
+     - ``irq_q`` covers all nine bits: its D input gets one OR gate fed from the D inputs of the new EVENTS and IRQ_ENABLE registers, so ``irq`` stays a single register.
+     - bench runs (``irq`` checked against EVENTS and IRQ_ENABLE in every run); sign-off's ``equiv`` and ``rtl``
+   * - R3-5
+     - medium
+     - The plan did not say that the pending flags clear in a reset. A core reset after FRAME_DONE crossed can drop a saturation waiting behind an unacknowledged toggle.
+     - The pending flags are held at 0 with the toggles (as in release 1.1's crossing), and the interface says that a core reset can lose an event of a beat that moved up to 12 hclk cycles before it.
+     - bench runs ``saturation`` (core and fabric reset with flagged beats in flight), ``core_reset``, ``fabric_reset``, ``reset_sweep``
+   * - R3-6
+     - medium
+     - A new free-clock flop on the nearest leaf could land on the private buffer of a window bank's enable register, whose port skew (29.6 ps) is the closest to sign-off's 35.5 ps, and the ECO may not touch clock cells.
+     - A leaf must drive at least four register clock pins, which leaves out those private buffers.
+     - sign-off's ``clocks`` check on the ECO's database
+   * - R3-7
+     - low
+     - The table clocked the keystone skid's flag bit from the reader gate with no word on where it is loaded from, and the plan did not say that each new flop inverts the rest of its chain and lengthens it.
+     - The table says where each skid loads its flag. The ECO stage writes the chain table anew, and the scan shift traces polarity from the netlist.
+     - scan shift through all eight chains of the ECO's netlist; floorplan and scan check on the ECO's database
+

@@ -168,11 +168,12 @@ when it is computed:
 - A core reset clears the beats in flight, which then never move and set
   nothing. Bits already set in EVENTS stay set, because EVENTS is on the fabric
   side. The reset also clears the toggles and pending flags of the crossing, so
-  the event of a beat that moved up to 12 hclk cycles (30 ns) before the reset
-  may be lost, as an event of any other kind may be. CORE_RESET marks it.
-- A fabric reset clears EVENTS and IRQ_ENABLE. Beats that move while the fabric
-  side is in reset, or while the core is in reset as the fabric side sees it,
-  set nothing, like every other event.
+  the event of a beat that moved up to 28.5 ns before ``rst_n`` fell may be
+  lost, as an event of any other kind may be. CORE_RESET marks it.
+- A fabric reset clears EVENTS and IRQ_ENABLE. Beats that move while
+  ``hresetn`` is low set nothing, like every other event, and a beat that
+  moves in the first 16 hclk cycles (40 ns) after ``hresetn`` rises may or may
+  not set its bit. Beats move only while the core is out of reset.
 - At ``LANES`` = 1 the definition is the same: both samples of a beat count.
 - The bits are sticky, so several saturated beats, in one frame or in several,
   leave one set bit until software clears it.
@@ -183,9 +184,9 @@ moves, and the fabric side sets the bit (and raises ``irq`` if the bit is
 enabled) three or four hclk edges after it samples the flipped toggle. A
 saturated beat that moves while the previous flip of the same toggle is still
 unacknowledged waits in a pending flag, and several such beats merge into one
-flip. The event is therefore seen in EVENTS no earlier than 3 hclk cycles and
-no later than 10 hclk cycles plus 5 clk cycles after the clk edge at which the
-beat moved: at the specified clocks, no later than 12 hclk cycles (30 ns).
+flip. The bit is therefore set at an hclk edge no earlier than 3 hclk cycles
+and no later than 10 hclk cycles plus 5 clk cycles after the clk edge at which
+the beat moved, which is 28.5 ns at the specified clocks.
 
 Events of different kinds travel on different toggles, so their order at the
 fabric need not be the order in the core. For the last beat of a frame,
@@ -208,7 +209,8 @@ ends its address phase and does not see an event set at that edge.
 - A frame ended by an abort has no FRAME_DONE. Once a read of STATUS returns
   the pass's BUSY bit clear, every beat of the pass has moved, and a read of
   EVENTS whose address phase ends 12 or more hclk cycles after that STATUS
-  read's returns every saturation of those beats.
+  read's returns every saturation of those beats (28.5 ns rounded up to whole
+  hclk cycles, counted from an edge that came after the last beat moved).
 
 ``irq`` stays a single register over all nine bits, so it rises at the edge at
 which an enabled saturation bit is set and falls at the edge at which the last
