@@ -259,3 +259,34 @@ DEF and requires the first of these lines:
     FAIL u_keystone.u_crossbar.tap_q[0][0][5]$_DFF_P_ is at (81.108, 84.78), scripted at (81.0, 84.78)
     FAIL slice tap_0_0 bit 5 breaks its column at (81.108, 84.78)
     slices_check: 3412 registers in 94 slices, 2 failures
+
+Release 1.2
+-----------
+
+Release 1.2 adds the saturation events (see *Windermere-RVP interface*,
+section Saturation events) as a functional ECO on release 1.1's routed block.
+The outline, every pin and its shapes, the macros, the power grid and the place
+of every released cell are release 1.1's, so a top built around release 1.1
+keeps its floorplan. ``make eco-views`` writes the views of the ECO's database
+into ``build/eco_saturation/views`` with the same names as release 1.1's, and
+``make eco-lef`` holds the new LEF's size and pins to release 1.1's (equal on
+run 20).
+
+Three output arcs change in the timing models. ``irq`` still comes from one
+register, and ``ahb_hrdata[8:7]`` now pass one OR gate each after their
+registers. Clock to output at the smallest load and slew of each table, on
+release 1.1's views (run 19) and release 1.2's (run 20):
+
+=================  ========  ========  ========  ========
+pin                SS, 1.1   SS, 1.2   FF, 1.1   FF, 1.2
+=================  ========  ========  ========  ========
+``irq``            198.3 ps  201.2 ps  107.4 ps  109.0 ps
+``ahb_hrdata[6]``  217.1 ps  218.5 ps  118.1 ps  118.8 ps
+``ahb_hrdata[7]``  217.5 ps  246.1 ps  118.3 ps  130.7 ps
+``ahb_hrdata[8]``  204.6 ps  238.3 ps  111.6 ps  127.3 ps
+=================  ========  ========  ========  ========
+
+The read data bits gain 28.6 and 33.7 ps at SS against the 1.25 ns that the
+AHB-Lite fabric leaves the block. ``irq`` and the other read data bits moved
+by under 3 ps, because their clock leaves gained new registers.
+

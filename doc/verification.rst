@@ -416,3 +416,45 @@ in control logic, against bars of 26 and 14. The first whole sign-off run
 measured coverage of 100% of lines (832 of 832) and 99.7% of branches (350 of
 351) against a bar of 90%. The one branch not taken is the test-mode bypass of
 the reset synchronizer, since the bench holds ``test_mode`` at 0.
+
+Release 1.2: saturation events
+------------------------------
+
+Release 1.2's bench is release 1.1's with a patch (``eco/saturation/tb.patch``,
+with ``model.patch`` for the model), applied to a copy in
+``build/eco_saturation/src`` as the RTL patch is. The model gives the
+saturation flag of every output sample, and every run checks EVENTS[8:7] and
+``irq`` against the beats that moved with a saturated sample.
+
+A flagged beat must set its pass's bit at an hclk edge no earlier than 3 hclk
+cycles and no later than 10 hclk cycles plus 5 clk cycles after it moved. The
+bench judges ``irq`` to the edge in every cycle (with the saturation bits
+enabled) and every read of EVENTS to the edge of its address phase. A bit that
+is set with no flagged beat behind it fails the run, so the eleven earlier runs
+show that frames without saturation never set the bits. They also saturate
+often (from 28 flagged beats in ``reset_sweep`` to 17,604 in
+``coefficients``), and the model predicts every one.
+
+The twelfth run, ``saturation``, turns every spectral bin by 45 degrees and
+puts taps 2 and 3 of keystone phase 0 at full weight, so that chosen samples
+saturate. It saturates each pass in each lane, in I and in Q, positive and
+negative, in the last beat of a frame (with the bit held to within 8 hclk cycles
+after FRAME_DONE, and a read of EVENTS 10 hclk cycles after FRAME_DONE must show
+it), under 300 cycles of back-pressure and then bursty ``_tready``, across an
+abort with flagged beats held at both outputs, and across a core reset and a
+fabric reset. It also checks samples just inside and just outside the range,
+phase 0 at full scale (the CORDIC's own limit sets nothing), clearing with
+flagged beats 10 to 40 cycles apart, and the read-back of IRQ_ENABLE[8:7]. It
+ends by checking that all 16 combinations of pass, lane, I or Q and sign were
+seen. All twelve runs take about 2 s together in Verilator.
+
+``make eco-saturation-mutants`` applies each of the 34 mutants of the new logic
+in ``tests/cases/saturation_mutants/`` to a copy of the patched RTL and runs the
+bench until a run fails, at two lanes and then at one. All 34 are caught, 32 at
+two lanes and the two that change one-lane code at one lane.
+``make eco-bench-lanes1`` runs the twelve runs at one lane, and
+``make eco-bench-bad`` must see the first mutant fail the ``saturation`` run.
+
+Not covered: the case where a flagged last beat waits behind an earlier flip
+of its own toggle, which gives the longest delay after FRAME_DONE, is driven
+but cannot be timed, because the earlier beat has already set the sticky bit.

@@ -57,3 +57,33 @@ five views.
 
 At a release a second bench does not count, so the mutants figures that bind
 are the main bench's, as for release 1.0.
+
+Release 1.2: the record run (commit 90ff6ec)
+--------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 90ff6ec,
+beside the locked files, into an empty build folder, built release 1.1's
+layout, ran its own checks and its whole sign-off, then made the patched copy,
+its synthesis and the ECO on release 1.1's routed database, ran the own checks
+of the ECO's database and the whole sign-off of ``windermere-eco``, and read
+both sets of views back. It took 85 minutes and passed both::
+
+    SIGNOFF PASS windermere: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    PASS  frozen       5 of 5 items passed, 204 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 336 s
+    SIGNOFF PASS windermere-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The ``windermere`` run gave run 19's figures exactly (setup +17.79 ps at SS,
+hold +9.711 ps at FF, 148.27 mW, cell area 12,209 um2), so its rows of
+``signoff.csv`` did not change. This machine does not hold run 19's own DEF,
+so the byte check against it was not made. The routed DEF that ``make``
+builds from this commit has this sha256, which the build in the working
+checkout matched as well::
+
+    66b2391a272000c7e9ba0f2095a61256b7f0ffd00245b67ea8b87b51e2954e1e  build/flow/final.def
+    cdef872b459c68d540abd3a31e80a5950ef9728bc31ccd68ce94bfce9a516e7c  build/eco_saturation/layout/saturation.def
+
+The second line is the ECO's database (run 20), equal in both builds too.
+``signoff.csv`` gained the rows of ``windermere-eco``. The release run with
+``--release`` on the release commit has not been made yet.

@@ -241,6 +241,66 @@ decaps.
      - 0
      - 25,109
      - ``recovery.rst``
+   * - 20a
+     - saturation ECO on run 19, cones read released nets directly
+     - saturation
+     - -34.0
+     - n/a
+     - n/a / -10.4
+     - n/a
+     - 0
+     - n/a
+     - ``saturation_eco.rst``
+   * - 20b
+     - taps beside released drivers, hold repair to 5 ps
+     - saturation
+     - +11.0
+     - 0
+     - n/a / +5.2
+     - n/a
+     - 0
+     - n/a
+     - ``saturation_eco.rst``
+   * - 20c
+     - irq as one register, hold repair to 10 ps
+     - saturation
+     - +12.0
+     - 0
+     - +30.0 / +9.3
+     - n/a
+     - 0
+     - n/a
+     - ``saturation_eco.rst``
+   * - 20d
+     - scan flops stitched on their own clock leaf
+     - saturation
+     - +11.2
+     - 0
+     - +30.0 / +9.2
+     - n/a
+     - 0
+     - n/a
+     - ``saturation_eco.rst``
+   * - 20e
+     - slice registers passed over, four new flops a chain at most
+     - saturation
+     - -29.2
+     - -247.0
+     - +30.0 / +9.2
+     - n/a
+     - 0
+     - n/a
+     - ``saturation_eco.rst``
+   * - 20
+     - twelve new flops a chain at most, release 1.2
+     - saturation
+     - +11.2
+     - 0
+     - +30.0 / +9.2
+     - none over capacity
+     - 0
+     - 25,154
+     - ``saturation_eco.rst``
 
 Synthesis of the RTL at commit e78e2d0 gave 70,347 cells, of which 13,463 are
 registers, and 22,628 um2 including 12,680 um2 of SRAM. Its own estimate
@@ -284,3 +344,8 @@ Run 19, built by ``make signoff`` from a clean checkout of commit 1ac9381, is
 release 1.1's layout; its whole sign-off run wrote ``signoff.csv``. From run 15
 on the area column counts macros too, as the rows before it do (the stage
 log's design area).
+
+Runs 20a to 20e are trials of the saturation ECO on run 19's routed database,
+and run 20 is release 1.2's layout (``saturation_eco.rst``). The ECO stage adds
+419 cells and moves none, so the area column grows by 45 um2 over run 19.
+

@@ -20,3 +20,24 @@ windermere,setup_slack_ns,0.01779
 windermere,synth_cells,69440
 windermere,timed_endpoints,57004
 windermere,wire_length_um,652639
+windermere-eco,bench_idle_end_ns,13927.9
+windermere-eco,bench_idle_start_ns,11827.9
+windermere-eco,bench_keystone_chirp_cycles,256
+windermere-eco,bench_keystone_latency_cycles,8
+windermere-eco,bench_load_end_ns,10640.7
+windermere-eco,bench_load_start_ns,5204.8
+windermere-eco,bench_spectral_chirp_cycles,256
+windermere-eco,bench_spectral_latency_cycles,6
+windermere-eco,cell_area_um2,12253.9
+windermere-eco,core_area_um2,38569.6
+windermere-eco,die_area_um2,40320.2
+windermere-eco,excepted_endpoints,1624
+windermere-eco,exceptions,20
+windermere-eco,hold_slack_ns,0.009009
+windermere-eco,max_delays_ns,2.668
+windermere-eco,period_ns,0.709
+windermere-eco,power_mw,148.453
+windermere-eco,setup_slack_ns,0.016364
+windermere-eco,synth_cells,70020
+windermere-eco,timed_endpoints,57160
+windermere-eco,wire_length_um,656452

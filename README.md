@@ -16,18 +16,25 @@ scaled to 580 pixels by `flow/image_scale.py`): the four bank columns with the
 spine between the inner two, the keystone lanes in the spine, the coefficient
 macros above the inner columns, and the spectral pass over the west columns.
 
-**Release 1.1 is signed off.** Its layout is run 19, which `make signoff
-SIGNOFF_FLAGS=--record` built from a clean checkout of commit 1ac9381 beside the
-locked files and signed off in one whole run (SIGNOFF PASS, 29 passed, the rest
-not applicable), with the project's own checks and the read-back of every
-hand-off view passing on the same routed database. Later commits change only
-documents and the sign-off record, so `make` builds the same layout from them.
-Release 1.1 is commit e5277d8, which adds only that record and documents. The
-release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
-e5277d8 beside the locked files, rebuilt run 19's routed DEF byte for byte and
-ended in SIGNOFF PASS (30 passed, lock, goals, faults and record judged), with
-the project's own checks and `views-check` passing; it is recorded in
-[runs/release.rst](runs/release.rst). Nothing stands in the pending list.
+**Release 1.2 is signed off.** It adds two event bits, SP_SATURATION and
+KS_SATURATION, which tell software which frames clipped, as a functional ECO on
+release 1.1's routed block: run 20 adds 419 cells to run 19 and moves none of
+its cells, pins or wires outside the touched nets (see
+[runs/saturation_eco.rst](runs/saturation_eco.rst)). Release 1.1's RTL, bench,
+constraints and scripts stay as they were, and `make` still builds release
+1.1's layout: the record run below rebuilt a routed DEF whose whole sign-off
+gave run 19's figures exactly. Run 19's own DEF is not kept, so the byte check
+against it could not be made; the rebuilt DEF's sha256 is now in
+[runs/release.rst](runs/release.rst) for later builds. The ECO's RTL, model and bench changes are patches in
+[eco/saturation](eco/saturation) that make applies to a copy, and
+[eco/saturation/saturation.tcl](eco/saturation/saturation.tcl) is the ECO
+stage. `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
+90ff6ec beside the locked files built release 1.1's layout and the ECO on it,
+and both configurations passed their whole sign-off runs: `windermere` (release
+1.1, SIGNOFF PASS, 29 passed) and `windermere-eco` (release 1.2, SIGNOFF PASS,
+30 passed), with the project's own checks passing on both databases. The
+commit that adds this record and its documents is release 1.2, and its release
+run is still to come (see Open items). Nothing stands in the pending list.
 
 ## Releases
 
@@ -40,6 +47,7 @@ standard-cell power at TT, idle ratio) on the release's routed database.
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | 77b219c | run 14 | +9.5 ps | +7.9 ps | 19.0% | 12,385 um2 | 66.535 mW | 8.27% |
 | 1.1 | e5277d8 | run 19 | +17.8 ps | +9.7 ps | 7.5% | 12,209 um2 | 65.112 mW | 8.83% |
+| 1.2 | record at 90ff6ec | run 20 (ECO on run 19) | +16.4 ps | +9.0 ps | 7.5% | 12,254 um2 | 65.292 mW | 8.86% |
 
 Release 1.0's commit still builds its own layout: `make route` on a clean
 checkout of 77b219c gave a routed DEF byte for byte that of run 14 (checked
@@ -55,25 +63,47 @@ drive strength and threshold voltage where slack is to spare. Against release
 to 7.5%, cell area by 1.4% and full-load standard-cell power by 2.1%. Two
 of its targets are missed and listed below.
 
+Release 1.2 is release 1.1 (commit e5277d8, whose layout `make` still builds)
+with the saturation ECO. Its base is release 1.1's routed database, so its
+outline, pins, macros, power grid and the place of every released cell are
+release 1.1's, and integration keeps its floorplan
+([doc/integration.rst](doc/integration.rst)). Its own targets, judged on run 20:
+
+| target of release 1.2 | limit | run 20 | met |
+|---|---|---|---|
+| released cells moved (sign-off `cells_moved`) | 0 | 0 | yes |
+| released cells removed (sign-off `cells_removed`) | fillers and decaps only | 0 (521 fillers and decaps gave way, not counted) | yes |
+| setup at SS (sign-off) | at least +9.5 ps | +16.4 ps | yes |
+| hold at FF (sign-off) | at least +7.9 ps | +9.0 ps | yes |
+| SLVT share | at most 12% | 7.5% (`make eco-checks`) | yes |
+| idle ratio | at most 15% | 8.86% (5.786 of 65.292 mW; release 1.1: 8.83%) | yes |
+| ports, pins, pin order, outline, placement kept (sign-off `frozen`) | unchanged | unchanged | yes |
+| LEF outline and pins equal to release 1.1's | equal | 383 pins equal (`make eco-lef`) | yes |
+
+Sign-off counts 419 cells added (45 registers, 272 cells of their logic, 96
+taps and 6 gates at `irq` and `ahb_hrdata[8:7]`), none resized, and 728 nets
+routed again.
+
 ## Targets and results
 
-All figures come from run 19 and its whole sign-off run unless the row says
-otherwise.
+All figures come from run 20, release 1.2's layout, and its whole sign-off run
+(`windermere-eco`) unless the row says otherwise. Run 19's are in the releases
+table and in [runs/recovery.rst](runs/recovery.rst).
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup at SS, 5% OCV | slack >= 0 | +17.8 ps (func); +460.5 ps in shift | sign-off |
-| hold at SS and FF | slack >= 0 | +30.1 ps at SS, +9.7 ps at FF | sign-off |
+| setup at SS, 5% OCV | slack >= 0 | +16.4 ps (func); +458.0 ps in shift | sign-off |
+| hold at SS and FF | slack >= 0 | +30.1 ps at SS, +9.0 ps at FF | sign-off |
 | SLVT share of cells | at most 28% | 7.5% (`tests/vt_share.py`) | own check |
-| standard-cell idle power over full load | at most 15% | 8.83% (5.746 of 65.112 mW at TT, `make idle-ratio`) | own check |
-| static IR drop per rail | at most 3% | 1.66% on the worse rail (estimate, SRAM power from the specification) | sign-off |
+| standard-cell idle power over full load | at most 15% | 8.86% (5.786 of 65.292 mW at TT, `make eco-idle-ratio`) | own check |
+| static IR drop per rail | at most 3% | 1.67% on the worse rail (estimate, SRAM power from the specification) | sign-off |
 | spectral latency | at most 8 cycles | 6 (7 at one lane) | bench `workload` |
 | keystone latency | at most 12 cycles | 8 (9 at one lane) | bench `workload` |
 | cycles per 512-sample chirp, each pass | at most 256 | 256 and 256 (512 at one lane, its own limit) | bench `workload` |
 | slice registers within one site, one column per slice | all | 3,412 registers in 94 columns, none moved (`flow/slices_check.tcl` on the routed database) | own check |
 | die area | at most 40,321 um2 (frozen outline) | 40,320 um2 (164.646 x 244.89 um) | sign-off goal |
-| cells | about 85,000 | 69,460 synthesized (69,440 as sign-off counts them), 82,875 placed after routing | synthesis, sign-off |
-| utilization | 62% at the floorplan | 65.1% routed | sign-off |
+| cells | about 85,000 | 70,040 synthesized (70,020 as sign-off counts them), 83,294 placed after routing | synthesis, sign-off |
+| utilization | 62% at the floorplan | 65.2% routed | sign-off |
 
 Release 1.1's own targets, against release 1.0 (run 14), each on the routed
 database (`make cost`, `make idle-ratio`, sign-off):
@@ -90,13 +120,16 @@ database (`make cost`, `make idle-ratio`, sign-off):
 | hold at FF not below +7.9 ps (sign-off) | +7.9 ps | +9.7 ps | yes |
 | SIGNOFF PASS with the own checks on the same database | pass | SIGNOFF PASS; own checks pass | yes |
 
-Other sign-off figures of run 19: 148.3 mW on the workload's full-load window at
-TT (83.9 mW of it in the SRAMs, an estimate), DRC and LVS clean, no router
-violation, coverage 100% of lines and 99.7% of branches, every mutant caught
-(with the second bench; the main bench alone misses the two gate-enable mutants,
-as in release 1.0), port skew 29.6 ps against the limit of 35.5 ps, clock latency
-337 ps at SS, clock slew 37.1 ps at TT, and the project's planted fault caught.
-The scan shift passes through all eight chains of the post-route netlist. The
+Other sign-off figures of run 20: 148.5 mW on the workload's full-load window at
+TT (83.9 mW of it in the SRAMs, an estimate; run 19: 148.3 mW), DRC and LVS
+clean, no router violation, coverage 100% of lines and 99.7% of branches of the
+patched RTL, every mutant caught (100% of both draws, with the second bench; the
+main bench alone catches 96.7% and 95.0%), port skew 29.5 ps against the limit of
+35.5 ps, clock latency 337 ps at SS, clock slew 37.1 ps at TT, and the project's
+planted fault caught. The ECO's netlist is proved equal to the synthesis of the
+patched RTL and to the patched RTL. The scan shift passes through all eight
+chains of the ECO's netlist, and all 34 mutants of the new logic are caught by
+the patched bench (`make eco-saturation-mutants`). The
 block is flat, so sign-off's timing is the block's whole timing. Runs are listed
 in [runs/runs.rst](runs/runs.rst).
 
@@ -127,7 +160,21 @@ judges the two-lane block only.
 ## Open items
 
 Nothing fails sign-off, but two targets of release 1.1 are missed and these
-weaknesses are known:
+weaknesses are known. Release 1.2 keeps release 1.1's figures for the first
+two items (run 20: 12,253.9 um2 and 8.86%).
+
+- Release 1.2's release run, `make signoff SIGNOFF_FLAGS=--release` on a clean
+  checkout of its commit beside the locked files, has not been run at this
+  commit.
+- Release 1.2's worst hold end at FF is +9.0 ps (run 19: +9.7 ps), on a scan
+  link in the hclk domain whose clock leaf took a new register. The ECO's
+  repair buffers only new cells and the links that new flops drive, so this
+  released end was left as it is, above release 1.0's +7.9 ps.
+- The longest case of the saturation crossing (a flagged last beat waiting
+  behind an earlier flip of its own toggle) is driven by the bench but cannot
+  be timed at the ports, because the earlier beat has already set the bit.
+- `ahb_hrdata[8:7]` now pass an OR gate after their registers (28.6 and 33.7 ps
+  more clock to output at SS), and the Liberty models of release 1.2 say so.
 
 - Cell area is 12,208.5 um2 (-1.43%), short of the 3% cut that release 1.1 aimed at.
   The layouts tried came to 12,236 (run 15), 12,211 (run 17), 12,192 (run 18)
@@ -182,18 +229,30 @@ placement, the floorplan, scan and slice checks, the early sign-off run on the
 placed block, the routing with its slack, router-violation and SLVT checks, the
 scan shift through every chain and the idle ratio on the routed netlist, the
 hand-off views, the one-lane bench runs, and the equivalence check of the routed
-netlist, each of the project's own checks with a failing case. The summary line
-names any step that failed. `.ci/run` first installs the Debian packages it
-calls when they are missing, and stops with a message when the sign-off command
-or one of the tools in tools/README.rst is absent. A fresh clone with an empty
-HOME passed it in 35.4 minutes (28 steps, commit 1ac9381, the code of release
-1.1, while a sign-off run shared the machine).
+netlist. For release 1.2 it then makes the patched copy and runs sign-off's
+`lock`, `design` and `bench` on `windermere-eco`, with its mutants and coverage,
+the 34 mutants of the new logic, the patched bench at one lane, the ECO stage on
+the routed database that it built, and the equivalence check of the ECO's
+netlist against the patched RTL. Each of the project's own checks also runs on
+a failing case (for the ECO: the patched bench on a mutant, the ECO stage on a
+cone that names a missing register, and the ECO's netlist with one gate
+changed). The summary line names any step that failed. `.ci/run` first
+installs the Debian packages it calls when they are missing, and stops with a
+message when the sign-off command or one of the tools in tools/README.rst is
+absent. A fresh clone of commit 90ff6ec with an empty HOME passed it in 20.1
+minutes (38 steps, while a sign-off run shared the machine); release 1.1's 28
+steps had taken 35.4 minutes on the machine of that time.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the project's
 own checks and writes the hand-off views (`make views`: GDS, LEF, Liberty at SS
 and FF, post-route netlist, SPEF and SDC in `build/views`), runs the whole
-sign-off and reads every view back (`make views-check`). `SIGNOFF_FLAGS` passes
-`--record` or `--release` to the whole run. Build results go to `build/`.
+sign-off and reads every view back (`make views-check`). It then applies the
+patches of [eco/saturation](eco/saturation) to a copy, synthesizes it, runs the
+ECO stage on release 1.1's routed database, runs the project's own checks on
+the ECO's database (`make eco-signoff-checks`), writes its views into
+`build/eco_saturation/views`, runs the whole sign-off of `windermere-eco` and
+reads those views back. `SIGNOFF_FLAGS` passes `--record` or `--release` to both
+whole runs. Build results go to `build/`.
 
 ## Documents
 
@@ -201,5 +260,6 @@ sign-off and reads every view back (`make views-check`). `SIGNOFF_FLAGS` passes
 - [doc/interface.rst](doc/interface.rst): ports, registers and the outcome where requests meet
 - [doc/integration.rst](doc/integration.rst): what the chip integrator provides, and the hand-off views
 - [doc/design_review.rst](doc/design_review.rst): the review's cases and what covers each
+- [runs/saturation_eco.rst](runs/saturation_eco.rst): the record of release 1.2's ECO
 - [doc/verification.rst](doc/verification.rst): the test plan
 - [tools/README.rst](tools/README.rst): the tools, their versions and which one runs each step
