@@ -3,7 +3,7 @@
 # eco/saturation/ go onto a copy in build/, whose synthesis gives the cells that the
 # ECO stage adds to release 1.1's routed database.
 
-ECO_DIR := $(ROOT_DIR)/build/eco_saturation
+ECO_DIR := $(ROOT_DIR)/build/saturation
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(addprefix $(ROOT_DIR)/eco/saturation/,rtl.patch model.patch tb.patch)
 ECO_DESIGN := $(ECO_DIR)/design.json
@@ -11,7 +11,7 @@ ECO_NETLIST := $(ECO_DIR)/synth/synth.v
 ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
 
-.PHONY: eco-source eco-synth eco-cones eco-stage eco-stage-bad eco-gds eco-four-state eco-equivalence eco-equivalence-bad
+.PHONY: saturation-source saturation-synth saturation-cones saturation-stage saturation-stage-bad saturation-gds saturation-four-state saturation-equivalence saturation-equivalence-bad
 
 # Patched copy
 # The design file of the copy names its sources from the project's root, as sign-off reads it.
@@ -24,9 +24,9 @@ $(ECO_DESIGN): $(ECO_PATCHES) $(DESIGN_JSON) $(DESIGN_FILES) $(wildcard $(ROOT_D
 	python3 -c 'import json,sys; d = json.load(open(sys.argv[1])); p = sys.argv[2]; \
 	    d["files"] = [p + "/" + f for f in d["files"]]; d["bench"]["files"] = [p + "/" + f for f in d["bench"]["files"]]; \
 	    d["model"] = p + "/" + d["model"]; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
-	    $(ECO_SRC)/design.json build/eco_saturation/src $@
+	    $(ECO_SRC)/design.json build/saturation/src $@
 
-eco-source: $(ECO_DESIGN)
+saturation-source: $(ECO_DESIGN)
 
 # Synthesis of the patched RTL, with release 1.1's script
 $(ECO_NETLIST): $(ECO_DESIGN) $(SYNTH_SCRIPT) $(ROOT_DIR)/constraints/windermere_func.sdc
@@ -34,7 +34,7 @@ $(ECO_NETLIST): $(ECO_DESIGN) $(SYNTH_SCRIPT) $(ROOT_DIR)/constraints/windermere
 	cd $(ROOT_DIR) && LANES=2 $(SYNTH) $(SYNTH_SCRIPT) $(dir $@) $(ECO_FILES) > $(dir $@)/synth.log 2>&1 || { tail -20 $(dir $@)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(dir $@)/synth.log
 
-eco-synth: $(ECO_NETLIST)
+saturation-synth: $(ECO_NETLIST)
 
 # New registers and their cones
 $(ECO_LAYOUT)/cones.tcl: $(ECO_NETLIST) $(NETLIST) $(ROOT_DIR)/eco/saturation/cones.py
@@ -42,7 +42,7 @@ $(ECO_LAYOUT)/cones.tcl: $(ECO_NETLIST) $(NETLIST) $(ROOT_DIR)/eco/saturation/co
 	python3 $(ROOT_DIR)/eco/saturation/cones.py $(ECO_NETLIST) $(NETLIST) $@ > $(ECO_LAYOUT)/cones.log
 	head -1 $(ECO_LAYOUT)/cones.log
 
-eco-cones: $(ECO_LAYOUT)/cones.tcl
+saturation-cones: $(ECO_LAYOUT)/cones.tcl
 
 # The ECO stage on release 1.1's routed database
 ECO_STAGE_ENV = BUILD_DIR=$(ECO_LAYOUT) ECO_START=$(BUILD_DIR)/eco.odb ECO_SLICES=$(BUILD_DIR)/slices.tsv
@@ -53,10 +53,10 @@ $(ECO_LAYOUT)/saturation.odb: $(BUILD_DIR)/eco.odb $(ECO_LAYOUT)/cones.tcl $(ROO
 	cat $(ECO_LAYOUT)/saturation.time
 	grep "^saturation: .*\(added\|stitched\|gave way\|hold buffers\)" $(ECO_LAYOUT)/saturation.log
 
-eco-stage: $(ECO_LAYOUT)/saturation.odb
+saturation-stage: $(ECO_LAYOUT)/saturation.odb
 
 # The stage must stop on a cone that reads a register the database lacks
-eco-stage-bad: $(ECO_LAYOUT)/cones.tcl $(BUILD_DIR)/eco.odb
+saturation-stage-bad: $(ECO_LAYOUT)/cones.tcl $(BUILD_DIR)/eco.odb
 	mkdir -p $(ECO_DIR)/bad_stage
 	sed '0,/register {u_host.fabric_reset_q\$$_DFF_P_}/s//register {u_host.fabric_reset_lost_q$$_DFF_P_}/' $< > $(ECO_DIR)/bad_stage/cones.tcl
 	grep -q fabric_reset_lost_q $(ECO_DIR)/bad_stage/cones.tcl
@@ -70,7 +70,7 @@ $(ECO_LAYOUT)/saturation.gds: $(ECO_LAYOUT)/saturation.odb $(FLOW)/gds.py
 	cd $(ROOT_DIR) && $(KLAYOUT) -zz -r $(FLOW)/gds.py -rd def_file=$(ECO_LAYOUT)/saturation.def -rd gds_file=$@ > $(ECO_LAYOUT)/gds.log 2>&1 || { tail -20 $(ECO_LAYOUT)/gds.log; exit 1; }
 	grep "^gds:" $(ECO_LAYOUT)/gds.log
 
-eco-gds: $(ECO_LAYOUT)/saturation.gds
+saturation-gds: $(ECO_LAYOUT)/saturation.gds
 
 # The released checks read a routed block under the released flow's file names, so the
 # ECO's files are linked under those names in a folder of their own.
@@ -81,13 +81,13 @@ ECO_LINKS := eco.odb:../layout/saturation.odb eco.spef:../layout/saturation.spef
 ECO_OLD := $(foreach link,$(ECO_LINKS),-o $(ECO_VIEW)/$(firstword $(subst :, ,$(link))))
 ECO_MAKE = $(MAKE) --no-print-directory $(ECO_OLD) BUILD_DIR=$(ECO_VIEW) DESIGN_JSON=$(ECO_DESIGN) DESIGN_FILES="$(ECO_FILES)"
 
-.PHONY: eco-view
-eco-view: $(ECO_LAYOUT)/saturation.gds
+.PHONY: saturation-view
+saturation-view: $(ECO_LAYOUT)/saturation.gds
 	mkdir -p $(ECO_VIEW)
 	cd $(ECO_VIEW) && for link in $(ECO_LINKS); do ln -sfn $${link#*:} $${link%%:*}; done
 
 # Four-state run of the patched RTL
-eco-four-state: $(ECO_DESIGN)
+saturation-four-state: $(ECO_DESIGN)
 	mkdir -p $(ECO_DIR)/four_state
 	python3 -c 'import json,sys; d = json.load(open(sys.argv[1])); print("\n".join([sys.argv[2]] + d["files"] + ["rtl/macro_models/fakeram_256x64.sv", "rtl/macro_models/fakeram7_128x64.sv"] + d["bench"]["files"]))' \
 	    $(ECO_DESIGN) $(CELL_MODELS) > $(ECO_DIR)/four_state/files.f
@@ -100,20 +100,20 @@ eco-four-state: $(ECO_DESIGN)
 # changed that must be found
 ECO_EQ = EQ_NETLIST=$(ECO_LAYOUT)/saturation.v EQ_SOURCES="$(ECO_FILES)" EQ_STAGES=$(ECO_DIR)/synth/stages
 
-eco-equivalence: $(ECO_LAYOUT)/saturation.odb
-	$(MAKE) --no-print-directory -o $(ECO_LAYOUT)/saturation.v equivalence $(ECO_EQ) EQ_RUN=$(ROOT_DIR)/build/equivalence/eco_saturation
+saturation-equivalence: $(ECO_LAYOUT)/saturation.odb
+	$(MAKE) --no-print-directory -o $(ECO_LAYOUT)/saturation.v equivalence $(ECO_EQ) EQ_RUN=$(ROOT_DIR)/build/equivalence/saturation
 
-eco-equivalence-bad: $(ECO_LAYOUT)/saturation.odb
-	$(MAKE) --no-print-directory -o $(ECO_LAYOUT)/saturation.v equivalence-bad $(ECO_EQ) EQ_BROKEN=$(ROOT_DIR)/build/equivalence/eco_broken
+saturation-equivalence-bad: $(ECO_LAYOUT)/saturation.odb
+	$(MAKE) --no-print-directory -o $(ECO_LAYOUT)/saturation.v equivalence-bad $(ECO_EQ) EQ_BROKEN=$(ROOT_DIR)/build/equivalence/saturation_broken
 
 # The patched bench must fail on the patched RTL with one saturation mutant in it
 ECO_BAD_MUTANT ?= $(ROOT_DIR)/tests/cases/saturation_mutants/01_sp_lane_flag_stuck_low.patch
-eco-bench-bad: $(ECO_DESIGN)
+saturation-bench-bad: $(ECO_DESIGN)
 	rm -rf $(ECO_DIR)/bad_bench && mkdir -p $(ECO_DIR)/bad_bench
 	cp -r $(ECO_SRC)/rtl $(ECO_DIR)/bad_bench/
 	patch -d $(ECO_DIR)/bad_bench -p1 --forward --no-backup-if-mismatch -s < $(ECO_BAD_MUTANT)
 	python3 -c 'import json,sys; d = json.load(open(sys.argv[1])); print("\n".join([sys.argv[2]] + [f.replace(sys.argv[3], sys.argv[4]) for f in d["files"]] + ["rtl/macro_models/fakeram_256x64.sv", "rtl/macro_models/fakeram7_128x64.sv"] + d["bench"]["files"]))' \
-	    $(ECO_DESIGN) $(CELL_MODELS) build/eco_saturation/src/rtl build/eco_saturation/bad_bench/rtl > $(ECO_DIR)/bad_bench/files.f
+	    $(ECO_DESIGN) $(CELL_MODELS) build/saturation/src/rtl build/saturation/bad_bench/rtl > $(ECO_DIR)/bad_bench/files.f
 	if cd $(ROOT_DIR) && $(POPPY) sim -f $(ECO_DIR)/bad_bench/files.f --top windermere_tb --seed $(SIM_SEED) --threads 3 --timescale 1ns/1ps \
 	    +test=saturation +period_ns=0.709 > $(ECO_DIR)/bad_bench/saturation.log 2>&1 && tail -1 $(ECO_DIR)/bad_bench/saturation.log | grep -qx "BENCH PASS"; \
 	    then echo "the patched bench passed a saturation mutant"; exit 1; fi
@@ -124,8 +124,8 @@ eco-bench-bad: $(ECO_DESIGN)
 # that survives both is listed and fails the step.
 ECO_MUTANTS := $(sort $(wildcard $(ROOT_DIR)/tests/cases/saturation_mutants/*.patch))
 ECO_MUTANT_RUNS := saturation workload random errors coefficients reconfigure short_frames long_frames core_reset fabric_reset reset_sweep reset_both
-.PHONY: eco-saturation-mutants
-eco-saturation-mutants: $(ECO_DESIGN)
+.PHONY: saturation-logic-mutants
+saturation-logic-mutants: $(ECO_DESIGN)
 	@test -n "$(ECO_MUTANTS)" || { echo "eco mutants: no mutants in tests/cases/saturation_mutants"; exit 1; }
 	rm -rf $(ECO_DIR)/mutants && mkdir -p $(ECO_DIR)/mutants
 	@survivors=""; \
@@ -134,7 +134,7 @@ eco-saturation-mutants: $(ECO_DESIGN)
 	    mkdir -p $$work && cp -r $(ECO_SRC)/rtl $$work/ || exit 1; \
 	    patch -d $$work -p1 --forward --no-backup-if-mismatch -s < $$patch || { echo "eco mutants: $$name does not apply"; exit 1; }; \
 	    python3 -c 'import json,sys; d = json.load(open(sys.argv[1])); print("\n".join([sys.argv[2]] + [f.replace(sys.argv[3], sys.argv[4]) for f in d["files"]] + ["rtl/macro_models/fakeram_256x64.sv", "rtl/macro_models/fakeram7_128x64.sv"] + d["bench"]["files"]))' \
-	        $(ECO_DESIGN) $(CELL_MODELS) build/eco_saturation/src/rtl $$work/rtl > $$work/files.f || exit 1; \
+	        $(ECO_DESIGN) $(CELL_MODELS) build/saturation/src/rtl $$work/rtl > $$work/files.f || exit 1; \
 	    caught=""; \
 	    for lanes in 2 1; do \
 	        define=$$(test $$lanes = 1 && echo "-D BENCH_LANES_1"); \
@@ -151,8 +151,8 @@ eco-saturation-mutants: $(ECO_DESIGN)
 	@echo "eco mutants: all $(words $(ECO_MUTANTS)) caught"
 
 # The patched bench at one lane: every run must end in BENCH PASS
-.PHONY: eco-bench-lanes1
-eco-bench-lanes1: $(ECO_DESIGN)
+.PHONY: saturation-bench-lanes1
+saturation-bench-lanes1: $(ECO_DESIGN)
 	mkdir -p $(ECO_DIR)/lanes1
 	python3 -c 'import json,sys; d = json.load(open(sys.argv[1])); print("\n".join([sys.argv[2]] + d["files"] + ["rtl/macro_models/fakeram_256x64.sv", "rtl/macro_models/fakeram7_128x64.sv"] + d["bench"]["files"]))' \
 	    $(ECO_DESIGN) $(CELL_MODELS) > $(ECO_DIR)/lanes1/files.f
