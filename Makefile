@@ -76,57 +76,57 @@ signoff: synth route gds checks vt-share flow-results four-state scan-shift idle
 	$(MAKE) --no-print-directory checks CHECK_STAGE=eco
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/windermere -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory views-check
-	$(MAKE) --no-print-directory eco-signoff-checks
+	$(MAKE) --no-print-directory saturation-own-checks
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(SIGNOFF_OUT)/windermere_eco -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco-views-check
+	$(MAKE) --no-print-directory saturation-views-check
 
 # Release 1.2: the saturation ECO
 # Its sign-off configuration and the project's own checks of the ECO's database. The
 # released checks run on the ECO's files through the linked folder (tools/functional_eco.mk).
 ECO_CONFIG := signoff/windermere_eco.toml
 ECO_REPORT := $(SIGNOFF_OUT)/windermere_eco/report.json
-.PHONY: eco-bench eco-mutants eco-coverage eco-checks eco-scan-shift eco-idle-ratio eco-views eco-views-check eco-lef eco-lef-bad eco-signoff-checks
+.PHONY: saturation-bench saturation-mutants saturation-coverage saturation-checks saturation-scan-shift saturation-idle-ratio saturation-views saturation-views-check saturation-lef saturation-lef-bad saturation-own-checks
 
-eco-bench: eco-source
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_bench -j $(SIGNOFF_CORES)
+saturation-bench: saturation-source
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/saturation_bench -j $(SIGNOFF_CORES)
 
-eco-mutants: eco-source
-	$(SIGNOFF) run $(ECO_CONFIG) --only mutants --out $(SIGNOFF_OUT)/eco_mutants -j $(SIGNOFF_CORES)
+saturation-mutants: saturation-source
+	$(SIGNOFF) run $(ECO_CONFIG) --only mutants --out $(SIGNOFF_OUT)/saturation_mutants -j $(SIGNOFF_CORES)
 
-eco-coverage: eco-source
-	$(SIGNOFF) run $(ECO_CONFIG) --only coverage --out $(SIGNOFF_OUT)/eco_coverage -j $(SIGNOFF_CORES)
+saturation-coverage: saturation-source
+	$(SIGNOFF) run $(ECO_CONFIG) --only coverage --out $(SIGNOFF_OUT)/saturation_coverage -j $(SIGNOFF_CORES)
 
-eco-checks: eco-view
+saturation-checks: saturation-view
 	$(ECO_MAKE) checks CHECK_STAGE=eco
 	$(ECO_MAKE) vt-share flow-results
 
-eco-scan-shift: eco-view
+saturation-scan-shift: saturation-view
 	$(ECO_MAKE) scan-shift SCAN_DIR=$(ECO_DIR)/scan_shift
 
-eco-idle-ratio: eco-view
+saturation-idle-ratio: saturation-view
 	$(ECO_MAKE) idle-ratio POWER_DIR=$(ECO_DIR)/idle_ratio
 
-eco-views: eco-view
+saturation-views: saturation-view
 	$(ECO_MAKE) views VIEWS_DIR=$(ECO_DIR)/views
 
-eco-views-check:
+saturation-views-check:
 	$(ECO_MAKE) views-check VIEWS_DIR=$(ECO_DIR)/views SIGNOFF_REPORT=$(ECO_REPORT) VIEWS_WORK=$(ECO_DIR)/views_check
 
 # Integration keeps release 1.1's floorplan: the ECO's abstract must have its outline and pins
-eco-lef: eco-views views
+saturation-lef: saturation-views views
 	python3 tests/lef_frame.py $(VIEWS_DIR)/windermere.lef $(ECO_DIR)/views/windermere.lef
 
-eco-lef-bad: eco-views
+saturation-lef-bad: saturation-views
 	python3 tests/cases/lef_pin_south.py $(ECO_DIR)/views/windermere.lef $(ECO_DIR)/bad_pin.lef 'ks_in_tdata[5]'
 	if python3 tests/lef_frame.py $(ECO_DIR)/views/windermere.lef $(ECO_DIR)/bad_pin.lef > $(ECO_DIR)/bad_pin.log 2>&1; then echo "the frame check passed a moved pin"; exit 1; fi
 	grep "FAIL" $(ECO_DIR)/bad_pin.log
 
-eco-signoff-checks: eco-checks eco-four-state eco-bench-lanes1 eco-saturation-mutants eco-scan-shift eco-idle-ratio eco-views eco-lef
+saturation-own-checks: saturation-checks saturation-four-state saturation-bench-lanes1 saturation-logic-mutants saturation-scan-shift saturation-idle-ratio saturation-views saturation-lef
 
 # The test command of the README and of CI. Every step runs, except that a
 # failed synthesis or placement stops the steps that need its result.
 CI_STEPS := model-check bench mutants coverage four-state four-state-bad bench-lanes1 bench-lanes1-bad synth layout checks check-floorplan-bad check-outline-bad early route flow-results flow-results-bad vt-share vt-share-bad scan-shift scan-shift-bad idle-ratio idle-ratio-bad views views-check-bad slices-check-bad equivalence equivalence-bad \
-	eco-bench eco-bench-bad eco-mutants eco-coverage eco-saturation-mutants eco-bench-lanes1 eco-stage eco-stage-bad eco-equivalence eco-equivalence-bad
+	saturation-bench saturation-bench-bad saturation-mutants saturation-coverage saturation-logic-mutants saturation-bench-lanes1 saturation-stage saturation-stage-bad saturation-equivalence saturation-equivalence-bad
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -267,9 +267,9 @@ Release 1.2 adds the saturation events (see *Windermere-RVP interface*,
 section Saturation events) as a functional ECO on release 1.1's routed block.
 The outline, every pin and its shapes, the macros, the power grid and the place
 of every released cell are release 1.1's, so a top built around release 1.1
-keeps its floorplan. ``make eco-views`` writes the views of the ECO's database
-into ``build/eco_saturation/views`` with the same names as release 1.1's, and
-``make eco-lef`` holds the new LEF's size and pins to release 1.1's (equal on
+keeps its floorplan. ``make saturation-views`` writes the views of the ECO's database
+into ``build/saturation/views`` with the same names as release 1.1's, and
+``make saturation-lef`` holds the new LEF's size and pins to release 1.1's (equal on
 run 20).
 
 Three output arcs change in the timing models. ``irq`` still comes from one

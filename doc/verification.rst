@@ -422,7 +422,7 @@ Release 1.2: saturation events
 
 Release 1.2's bench is release 1.1's with a patch (``eco/saturation/tb.patch``,
 with ``model.patch`` for the model), applied to a copy in
-``build/eco_saturation/src`` as the RTL patch is. The model gives the
+``build/saturation/src`` as the RTL patch is. The model gives the
 saturation flag of every output sample, and every run checks EVENTS[8:7] and
 ``irq`` against the beats that moved with a saturated sample.
 
@@ -448,12 +448,12 @@ flagged beats 10 to 40 cycles apart, and the read-back of IRQ_ENABLE[8:7]. It
 ends by checking that all 16 combinations of pass, lane, I or Q and sign were
 seen. All twelve runs take about 2 s together in Verilator.
 
-``make eco-saturation-mutants`` applies each of the 34 mutants of the new logic
+``make saturation-logic-mutants`` applies each of the 34 mutants of the new logic
 in ``tests/cases/saturation_mutants/`` to a copy of the patched RTL and runs the
 bench until a run fails, at two lanes and then at one. All 34 are caught, 32 at
 two lanes and the two that change one-lane code at one lane.
-``make eco-bench-lanes1`` runs the twelve runs at one lane, and
-``make eco-bench-bad`` must see the first mutant fail the ``saturation`` run.
+``make saturation-bench-lanes1`` runs the twelve runs at one lane, and
+``make saturation-bench-bad`` must see the first mutant fail the ``saturation`` run.
 
 Not covered: the case where a flagged last beat waits behind an earlier flip
 of its own toggle, which gives the longest delay after FRAME_DONE, is driven

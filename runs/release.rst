@@ -82,8 +82,10 @@ builds from this commit has this sha256, which the build in the working
 checkout matched as well::
 
     66b2391a272000c7e9ba0f2095a61256b7f0ffd00245b67ea8b87b51e2954e1e  build/flow/final.def
-    cdef872b459c68d540abd3a31e80a5950ef9728bc31ccd68ce94bfce9a516e7c  build/eco_saturation/layout/saturation.def
+    cdef872b459c68d540abd3a31e80a5950ef9728bc31ccd68ce94bfce9a516e7c  build/saturation/layout/saturation.def
 
 The second line is the ECO's database (run 20), equal in both builds too.
-``signoff.csv`` gained the rows of ``windermere-eco``. The release run with
-``--release`` on the release commit has not been made yet.
+``signoff.csv`` gained the rows of ``windermere-eco``. The commit after the
+record renamed the ECO's make targets and build folder (``eco-*`` and
+``build/eco_saturation`` became ``saturation-*`` and ``build/saturation``);
+the ECO's DEF built under the new names has the same sha256.

@@ -1,10 +1,10 @@
 # Windermere-RVP release 1.2: the saturation ECO on release 1.1's routed block
 include = "signoff/windermere.limits.toml"
 name = "windermere-eco"
-design = "build/eco_saturation/design.json"
+design = "build/saturation/design.json"
 
 [vars]
-eco = "build/eco_saturation"
+eco = "build/saturation"
 
 [files]
 synth = "$eco/synth/synth.v"
@@ -208,5 +208,5 @@ plusargs = ["+test=workload +idle_gates"]
 # so the fault reaches it, and the mutants step of this configuration stands in.
 [[fault]]
 patch = "tests/faults/bank_gate_open.patch"
-command = "make eco-mutants SIGNOFF_CORES=4"
+command = "make saturation-mutants SIGNOFF_CORES=4"
 says = "BENCH FAIL clock edges in the idle window"

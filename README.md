@@ -32,9 +32,12 @@ stage. `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
 90ff6ec beside the locked files built release 1.1's layout and the ECO on it,
 and both configurations passed their whole sign-off runs: `windermere` (release
 1.1, SIGNOFF PASS, 29 passed) and `windermere-eco` (release 1.2, SIGNOFF PASS,
-30 passed), with the project's own checks passing on both databases. The
-commit that adds this record and its documents is release 1.2, and its release
-run is still to come (see Open items). Nothing stands in the pending list.
+30 passed), with the project's own checks passing on both databases. Later
+commits rename the ECO's make targets and build folder (`saturation-*`,
+`build/saturation`), so that they cannot be taken for the released flow's
+post-route stage `eco`, and change documents; both routed DEFs that they build
+have the same sha256 as the record run's. The release run of release 1.2 is
+still to come (see Open items). Nothing stands in the pending list.
 
 ## Releases
 
@@ -75,10 +78,10 @@ release 1.1's, and integration keeps its floorplan
 | released cells removed (sign-off `cells_removed`) | fillers and decaps only | 0 (521 fillers and decaps gave way, not counted) | yes |
 | setup at SS (sign-off) | at least +9.5 ps | +16.4 ps | yes |
 | hold at FF (sign-off) | at least +7.9 ps | +9.0 ps | yes |
-| SLVT share | at most 12% | 7.5% (`make eco-checks`) | yes |
+| SLVT share | at most 12% | 7.5% (`make saturation-checks`) | yes |
 | idle ratio | at most 15% | 8.86% (5.786 of 65.292 mW; release 1.1: 8.83%) | yes |
 | ports, pins, pin order, outline, placement kept (sign-off `frozen`) | unchanged | unchanged | yes |
-| LEF outline and pins equal to release 1.1's | equal | 383 pins equal (`make eco-lef`) | yes |
+| LEF outline and pins equal to release 1.1's | equal | 383 pins equal (`make saturation-lef`) | yes |
 
 Sign-off counts 419 cells added (45 registers, 272 cells of their logic, 96
 taps and 6 gates at `irq` and `ahb_hrdata[8:7]`), none resized, and 728 nets
@@ -95,7 +98,7 @@ table and in [runs/recovery.rst](runs/recovery.rst).
 | setup at SS, 5% OCV | slack >= 0 | +16.4 ps (func); +458.0 ps in shift | sign-off |
 | hold at SS and FF | slack >= 0 | +30.1 ps at SS, +9.0 ps at FF | sign-off |
 | SLVT share of cells | at most 28% | 7.5% (`tests/vt_share.py`) | own check |
-| standard-cell idle power over full load | at most 15% | 8.86% (5.786 of 65.292 mW at TT, `make eco-idle-ratio`) | own check |
+| standard-cell idle power over full load | at most 15% | 8.86% (5.786 of 65.292 mW at TT, `make saturation-idle-ratio`) | own check |
 | static IR drop per rail | at most 3% | 1.67% on the worse rail (estimate, SRAM power from the specification) | sign-off |
 | spectral latency | at most 8 cycles | 6 (7 at one lane) | bench `workload` |
 | keystone latency | at most 12 cycles | 8 (9 at one lane) | bench `workload` |
@@ -129,7 +132,7 @@ main bench alone catches 96.7% and 95.0%), port skew 29.5 ps against the limit o
 planted fault caught. The ECO's netlist is proved equal to the synthesis of the
 patched RTL and to the patched RTL. The scan shift passes through all eight
 chains of the ECO's netlist, and all 34 mutants of the new logic are caught by
-the patched bench (`make eco-saturation-mutants`). The
+the patched bench (`make saturation-logic-mutants`). The
 block is flat, so sign-off's timing is the block's whole timing. Runs are listed
 in [runs/runs.rst](runs/runs.rst).
 
@@ -249,8 +252,8 @@ and FF, post-route netlist, SPEF and SDC in `build/views`), runs the whole
 sign-off and reads every view back (`make views-check`). It then applies the
 patches of [eco/saturation](eco/saturation) to a copy, synthesizes it, runs the
 ECO stage on release 1.1's routed database, runs the project's own checks on
-the ECO's database (`make eco-signoff-checks`), writes its views into
-`build/eco_saturation/views`, runs the whole sign-off of `windermere-eco` and
+the ECO's database (`make saturation-own-checks`), writes its views into
+`build/saturation/views`, runs the whole sign-off of `windermere-eco` and
 reads those views back. `SIGNOFF_FLAGS` passes `--record` or `--release` to both
 whole runs. Build results go to `build/`.
 
