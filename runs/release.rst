@@ -89,3 +89,33 @@ The second line is the ECO's database (run 20), equal in both builds too.
 record renamed the ECO's make targets and build folder (``eco-*`` and
 ``build/eco_saturation`` became ``saturation-*`` and ``build/saturation``);
 the ECO's DEF built under the new names has the same sha256.
+
+Release 1.2 (commit 8ea4391)
+----------------------------
+
+The release run was ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone
+of commit 8ea4391 beside the locked files, into an empty build folder. It
+built release 1.1's layout and the saturation ECO on it, ran the project's own
+checks on both databases, wrote both sets of views, ran both whole sign-off
+runs with the release bars and read every view back. It took 90 minutes and
+passed::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS windermere: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  frozen       5 of 5 items passed, 175 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 346 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS windermere-eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+Both routed DEFs have the sha256 given above for the record run (release 1.1's
+layout and run 20), and the record check found every main figure of both
+configurations within 2% of ``signoff.csv``. The figures are the record run's:
+run 20 has setup +16.4 ps at SS, hold +9.0 ps at FF, 148.5 mW, cell area
+12,253.9 um2, 419 cells added and none moved, removed or resized. The own
+checks gave the same results (idle ratio 8.86%, SLVT 7.5%, slices none moved,
+scan shift through all eight chains, all 34 mutants of the new logic caught,
+LEF frame equal to release 1.1's), and both ``views-check`` runs passed all five
+views. At a release the second bench does not count, so the mutants figures
+that bind are the main bench's: 96.7% and 95.0%.
+

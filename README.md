@@ -36,8 +36,13 @@ and both configurations passed their whole sign-off runs: `windermere` (release
 commits rename the ECO's make targets and build folder (`saturation-*`,
 `build/saturation`), so that they cannot be taken for the released flow's
 post-route stage `eco`, and change documents; both routed DEFs that they build
-have the same sha256 as the record run's. The release run of release 1.2 is
-still to come (see Open items). Nothing stands in the pending list.
+have the same sha256 as the record run's. Release 1.2 is commit 8ea4391. Its
+release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
+8ea4391 beside the locked files, into an empty build folder, rebuilt both
+routed DEFs byte for byte and ended in SIGNOFF PASS for both configurations
+(`windermere` 30 passed, `windermere-eco` 31 passed, lock, goals, faults and
+record judged), with the project's own checks and the read-back of both sets of
+views passing; it is recorded in [runs/release.rst](runs/release.rst). Nothing stands in the pending list.
 
 ## Releases
 
@@ -50,7 +55,7 @@ standard-cell power at TT, idle ratio) on the release's routed database.
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | 77b219c | run 14 | +9.5 ps | +7.9 ps | 19.0% | 12,385 um2 | 66.535 mW | 8.27% |
 | 1.1 | e5277d8 | run 19 | +17.8 ps | +9.7 ps | 7.5% | 12,209 um2 | 65.112 mW | 8.83% |
-| 1.2 | record at 90ff6ec | run 20 (ECO on run 19) | +16.4 ps | +9.0 ps | 7.5% | 12,254 um2 | 65.292 mW | 8.86% |
+| 1.2 | 8ea4391 | run 20 (ECO on run 19, base e5277d8) | +16.4 ps | +9.0 ps | 7.5% | 12,254 um2 | 65.292 mW | 8.86% |
 
 Release 1.0's commit still builds its own layout: `make route` on a clean
 checkout of 77b219c gave a routed DEF byte for byte that of run 14 (checked
@@ -166,9 +171,6 @@ Nothing fails sign-off, but two targets of release 1.1 are missed and these
 weaknesses are known. Release 1.2 keeps release 1.1's figures for the first
 two items (run 20: 12,253.9 um2 and 8.86%).
 
-- Release 1.2's release run, `make signoff SIGNOFF_FLAGS=--release` on a clean
-  checkout of its commit beside the locked files, has not been run at this
-  commit.
 - Release 1.2's worst hold end at FF is +9.0 ps (run 19: +9.7 ps), on a scan
   link in the hclk domain whose clock leaf took a new register. The ECO's
   repair buffers only new cells and the links that new flops drive, so this
@@ -242,8 +244,8 @@ cone that names a missing register, and the ECO's netlist with one gate
 changed). The summary line names any step that failed. `.ci/run` first
 installs the Debian packages it calls when they are missing, and stops with a
 message when the sign-off command or one of the tools in tools/README.rst is
-absent. A fresh clone of commit 90ff6ec with an empty HOME passed it in 20.1
-minutes (38 steps, while a sign-off run shared the machine); release 1.1's 28
+absent. A fresh clone of commit 8ea4391 with an empty HOME passed it in 19.5
+minutes (38 steps, while the release run shared the machine); release 1.1's 28
 steps had taken 35.4 minutes on the machine of that time.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the project's
