@@ -7,6 +7,7 @@ include tools/simulation.mk
 include tools/scan_shift.mk
 include tools/power.mk
 include tools/functional_eco.mk
+include tools/one_lane.mk
 
 CONFIG := signoff/windermere.toml
 SIGNOFF ?= signoff
@@ -191,3 +192,88 @@ $(COST_DIR)/cost.rpt: $(foreach stage,$(COST_STAGES),$(COST_DIR)/$(stage).cells.
 
 clean:
 	rm -rf build/flow build/signoff build/model
+
+# One-lane derivative (tools/one_lane.mk builds its copy and layout)
+OL_SIGNOFF := $(SIGNOFF_OUT)/windermere_one_lane
+.PHONY: one-lane-bench one-lane-mutants one-lane-coverage
+
+one-lane-bench: one-lane-source
+	$(SIGNOFF) run $(OL_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/one_lane_bench -j $(SIGNOFF_CORES)
+
+one-lane-mutants: one-lane-source
+	$(SIGNOFF) run $(OL_CONFIG) --only mutants --out $(SIGNOFF_OUT)/one_lane_mutants -j $(SIGNOFF_CORES)
+
+one-lane-coverage: one-lane-source
+	$(SIGNOFF) run $(OL_CONFIG) --only coverage --out $(SIGNOFF_OUT)/one_lane_coverage -j $(SIGNOFF_CORES)
+
+# The derivative's own checks run the two-lane targets on its files. Its built layout files
+# count as old there, so that those targets never remake them with the two-lane scripts.
+OL_FROZEN := FROZEN_DIE="0 0 151.362 224.91" FROZEN_CORE="2.16 2.16 149.202 222.75" MACRO_COUNT=18
+OL_BUILT := floorplan macros pins pdn taps scan_swap slices place scan_stitch cts route eco
+OL_KEEP := $(foreach stage,$(OL_BUILT),-o $(OL_FLOW)/$(stage).odb) -o $(OL_NETLIST) \
+	$(foreach file,final.def final.v final.gds eco.spef place.def,-o $(OL_FLOW)/$(file))
+OL_MAKE = $(MAKE) --no-print-directory $(OL_KEEP) BUILD_DIR=$(OL_FLOW) NETLIST=$(OL_NETLIST) \
+	DESIGN_JSON=$(OL_DESIGN) DESIGN_FILES="$(OL_FILES)" $(OL_FROZEN)
+OL_VIEWS := $(OL_DIR)/views
+.PHONY: one-lane-checks one-lane-checks-placed one-lane-vt-share one-lane-flow-results one-lane-scan-shift \
+	one-lane-idle-ratio one-lane-views one-lane-views-check one-lane-early one-lane-own-checks one-lane-signoff
+
+one-lane-checks-placed: one-lane-scan_stitch one-lane-source
+	$(OL_MAKE) checks
+
+one-lane-checks: one-lane-gds
+	$(OL_MAKE) checks CHECK_STAGE=eco
+
+one-lane-vt-share: one-lane-gds
+	$(OL_MAKE) vt-share
+
+one-lane-flow-results: one-lane-gds
+	$(OL_MAKE) flow-results
+
+one-lane-scan-shift: one-lane-gds
+	$(OL_MAKE) scan-shift SCAN_DIR=$(OL_DIR)/scan_shift
+
+one-lane-idle-ratio: one-lane-gds
+	$(OL_MAKE) idle-ratio POWER_DIR=$(OL_DIR)/idle_ratio
+
+one-lane-views: one-lane-gds
+	$(OL_MAKE) views VIEWS_DIR=$(OL_VIEWS)
+
+one-lane-views-check:
+	mkdir -p $(OL_DIR)/views_check
+	VIEWS_TIMER="$(LAYOUT) $(LAYOUT_FLAGS)" python3 tests/views_check.py $(OL_VIEWS) $(OL_FLOW) $(OL_SIGNOFF)/report.json \
+	    --work $(OL_DIR)/views_check --die 151.362 224.91
+
+# Constraints and taps on the placed derivative
+one-lane-early: one-lane-place one-lane-source
+	$(SIGNOFF) run $(OL_CONFIG) --early $(OL_FLOW)/place.def --out $(SIGNOFF_OUT)/one_lane_early -j $(SIGNOFF_CORES)
+
+one-lane-own-checks: one-lane-checks one-lane-vt-share one-lane-flow-results one-lane-four-state one-lane-scan-shift one-lane-idle-ratio one-lane-views
+
+# Whole sign-off of the derivative with its own checks on the same database
+one-lane-signoff: one-lane-own-checks
+	$(SIGNOFF) run $(OL_CONFIG) --out $(OL_SIGNOFF) -j 4 $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory one-lane-views-check
+
+# The derivative's floorplan and scan checks must reject a stream pin moved south, an
+# outline one row taller than its frozen one, and two flops that trade chains
+.PHONY: one-lane-check-floorplan-bad one-lane-check-outline-bad one-lane-check-scan-bad
+OL_CHECK = BUILD_DIR=$(OL_FLOW) $(OL_FROZEN) $(LAYOUT) $(LAYOUT_FLAGS)
+
+one-lane-check-floorplan-bad: one-lane-place
+	python3 tests/move_pin.py $(OL_FLOW)/place.def $(OL_FLOW)/bad_pin.def 'ks_in_tdata[5]'
+	if CHECK_INPUT=$(OL_FLOW)/bad_pin.def $(OL_CHECK) flow/check_floorplan.tcl > $(OL_FLOW)/bad_pin.log 2>&1; then echo "floorplan check passed a bad input"; exit 1; fi
+	grep "FAIL" $(OL_FLOW)/bad_pin.log
+	grep -q "FAIL ks_in_tdata.5. is on the" $(OL_FLOW)/bad_pin.log
+
+one-lane-check-outline-bad: one-lane-place
+	python3 tests/taller_outline.py $(OL_FLOW)/place.def $(OL_FLOW)/bad_outline.def
+	if CHECK_INPUT=$(OL_FLOW)/bad_outline.def $(OL_CHECK) flow/check_floorplan.tcl > $(OL_FLOW)/bad_outline.log 2>&1; then echo "floorplan check passed a taller outline"; exit 1; fi
+	grep "FAIL" $(OL_FLOW)/bad_outline.log
+	grep -q "FAIL die is (0.0 0.0 151.362 225.18), frozen at" $(OL_FLOW)/bad_outline.log
+
+one-lane-check-scan-bad: one-lane-scan_stitch
+	$(OL_CHECK) flow/scan_break.tcl > $(OL_FLOW)/bad_scan.log 2>&1
+	if CHECK_INPUT=$(OL_FLOW)/bad_scan.def $(OL_CHECK) flow/check_floorplan.tcl >> $(OL_FLOW)/bad_scan.log 2>&1; then echo "scan check passed a bad input"; exit 1; fi
+	grep -q "FAIL chain 0: .* is clocked by 'hclk'" $(OL_FLOW)/bad_scan.log
+	grep -c "^FAIL" $(OL_FLOW)/bad_scan.log

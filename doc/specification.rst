@@ -404,7 +404,122 @@ worst setup slack at SS (ps)      -118       -198
 ================================= ========== ==========
 
 The worst path lies in a CORDIC stage at both sizes. At two lanes the layout
-closes it, and the same has not been tried at one lane.
+closes it. The one-lane derivative below is the first layout at one lane.
+
+One-lane derivative
+~~~~~~~~~~~~~~~~~~~
+
+The one-lane derivative (level ``windermere_one_lane``) is a block of its own
+for the SoC's lower-cost variant. It has the two-lane block's function from
+release 1.2, including the saturation events, and the same clocks, modes,
+ports, pin sides, port budgets, routing layers and IR-drop limit. Its limit on
+chirp cycles is 512; the latency limits stay at 8 and 12 cycles.
+
+Its RTL is release 1.1's with the saturation patches of release 1.2 and two
+patches of its own: the top's ``LANES`` default becomes 1, and the testbench
+takes one lane as its own setting and instantiates the design with no
+parameter. Sign-off builds the bench, the RTL and the flat netlists with no
+parameter override (a flat netlist's top has none), so the default is how
+``LANES`` reaches 1. Synthesis also passes ``LANES`` = 1. ``make`` builds the
+copy from committed files in ``build/one_lane`` and leaves the two-lane
+sources untouched.
+
+============================== ============
+synthesis of the derivative    one lane
+============================== ============
+cells                          50,006
+registers                      10,850
+macros                         18
+area with macros (um2)         19,055.1
+============================== ============
+
+Outline
+^^^^^^^
+
+The outline follows the two-lane block's rule. The cells take 8,150.1 um2
+with every flop at its scan twin's size, and the 16 window banks and 2
+coefficient macros 11,958.1 um2, so 62% gives a core of 32,432 um2. At 1.5:1
+that is 147.04 um wide, which is 2,723 sites (147.042 um), and 1.5 times that
+is 220.56 um, rounded to 817 rows (220.590 um). With the 2.16 um margin the
+die is 151.362 x 224.910 um (34,043 um2). These figures are fixed in the
+derivative's floorplan script, which prints the derivation beside them.
+
+Floorplan
+^^^^^^^^^
+
+The two-lane block's topology still follows from the data flow at one lane.
+Every issue of the one keystone lane reads a window of nine consecutive banks
+out of sixteen, and the lane reads each bank word twice (even sample, then odd
+sample), so all sixteen read registers feed one datapath. Four columns of four
+banks around a central spine keep every bank within about 130 um of wire of
+the tap band at the centre of the stack, and the bank order of the two-lane
+block again spreads each window over the columns (two or three banks from
+each). What changes is the spine, which holds one lane instead of two, and the
+west strip, which holds one spectral lane and one CORDIC.
+
+============== =============================================================
+x from west    content
+============== =============================================================
+0 to 28 um     keystone skids, writer and output at the south end, the
+               spectral skids, lane and CORDIC from y = 60 um northwards
+28 to 45 um    outer-west bank column, mirrored so that the pins face east
+45 to 60 um    channel with those banks' read registers
+60 to 77 um    inner-west bank column, pins east
+77 to 101 um   spine: the inner banks' read registers, the crossbar and the
+               keystone lane
+101 to 117 um  inner-east bank column, pins west
+117 to 132 um  channel
+132 to 149 um  outer-east bank column, flush with the core edge
+============== =============================================================
+
+The spine is 24 um wide. The lane's tap band has eight columns of 32 bits,
+about 2.4 um apart, so the crossbar's select and the K3 logic fit between
+them as in the two-lane spine (about 1.9 um a column there). The channels keep
+14.04 um of rows between their halos. What is left of the core's width west
+of the outer-west column, 25.92 um, is the west strip. The banks stand in four
+tiers of 43.2 um from the south core edge up to y = 173.8 um. The coefficient
+macro of taps 0 to 3 sits over the inner-west column and that of taps 4 to 7
+over the inner-east column, both 2.16 um above the top bank and facing the
+spine, because the tap band's west half takes taps 0 to 3 and its east half
+taps 4 to 7. Above the stack, 49 um of rows hold the phase generator, the rest
+of the spectral pass, and the AHB slave and crossings under the north pins.
+Macros keep halos of 0.54 um at their sides and 0.60 um above and below, where
+no row remains.
+
+The pins keep the two-lane block's sides and order: the keystone ports at
+y = 2 to 59 um on the west edge, the spectral input up to mid-height and the
+output above it, and on the north edge ``clk`` over the spine centre
+(x = 88.6 um), the reset, test and scan ports west of it and AHB-Lite,
+``hclk``, ``hresetn`` and ``irq`` east of it. That is 272 pins on the 224.9 um
+west edge and 109 on the 151.4 um north edge, at 2 tracks or more apart.
+
+The power grid is the two-lane block's pattern on the smaller outline: M1 and
+M2 followpins, M5 and M6 straps every 5.4 um (M5 over the macros to reach
+their M4 pins), M7 every 10.8 um, and M8 and M9 every 21.6 um as the supply
+pins.
+
+Slices, scan and clock tree
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The slice script places 16 read columns of 64 bits beside their banks' read
+pins, the lane's 8 tap columns of 32 bits across the spine at the height of
+the stack's centre, and its adder-tree words above them, eight columns a
+band: 2,218 registers in 55 columns.
+
+The chains are stitched after global placement as at two lanes: seven on clk
+of about 1,441 flops each and one on hclk of 696 flops. The 62 synchronizer
+flops stay off the chains.
+
+The clock tree has the two-lane structure with 23 branch gates: 16 window
+banks, 2 coefficient halves, the phase generator and CORDIC, the spectral
+lane, the keystone writer, the reader and the keystone lane. The free part of
+clk keeps about 1,690 registers, the same as at two lanes, because the stream
+skids, the pass controllers and the synchronizers do not shrink with the
+lanes. Idle power is therefore about that of the two-lane block (5.8 mW),
+while full load falls with the gated registers (about 8,400 against 11,100)
+and the datapath. We expect full load near 49 mW and an idle ratio near 11%,
+against the limit of 15%. The measured figure comes from the idle-ratio run
+on the routed derivative.
 
 Clocking
 --------

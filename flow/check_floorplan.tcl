@@ -53,7 +53,16 @@ if {abs($aspect - 1.5) > 0.01} {
 }
 
 # Die and core as frozen at RTL freeze
-foreach {name box figures} [list die $die {0 0 164.646 244.89} core $core {2.16 2.16 162.486 242.73}] {
+# The one-lane derivative gives its own outline and macro count in the environment.
+set frozen_die {0 0 164.646 244.89}
+set frozen_core {2.16 2.16 162.486 242.73}
+set macro_count 20
+if {[info exists ::env(FROZEN_DIE)]} {
+    set frozen_die $::env(FROZEN_DIE)
+    set frozen_core $::env(FROZEN_CORE)
+    set macro_count $::env(MACRO_COUNT)
+}
+foreach {name box figures} [list die $die $frozen_die core $core $frozen_core] {
     set found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     if {$found ne [lmap figure $figures {dbu $figure}]} {
         fail [format "$name is (%s), frozen at (%s) um" [join [lmap value $found {um $value}] " "] [join $figures " "]]
@@ -69,8 +78,8 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
-if {[llength $macros] != 20} {
-    fail "[llength $macros] macros, expected 20"
+if {[llength $macros] != $macro_count} {
+    fail "[llength $macros] macros, expected $macro_count"
 }
 set lefts [lsort -integer -unique [lmap inst $macros {[$inst getBBox] xMin}]]
 set spine_centre [expr {([lindex $lefts 1] + [lindex $lefts 2] + [[[lindex $macros 0] getMaster] getWidth]) / 2}]

@@ -138,9 +138,9 @@ set spine_left [expr {$spine_left + $margin}]
 set spine_right [expr {$spine_right - $margin}]
 
 # Tap operand band
-# Sixteen columns of 32 bits, lane 0 in the west half and lane 1 in the east half, centred
-# on the bank stack. The columns share the spine evenly, so the K3 logic fits between them.
-set columns 16
+# Eight columns of 32 bits a lane, lane 0 west of lane 1, centred on the bank stack. The
+# columns share the spine evenly, so the K3 logic fits between them.
+set columns [expr {8 * [dict size $tap_slices]}]
 set column_pitch [expr {($spine_right - $spine_left) / $columns}]
 set band_rows 32
 set row [[[lindex [$block getRows] 0] getSite] getHeight]

@@ -428,7 +428,12 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--lef", help="LEF to read instead of the views folder's")
     parser.add_argument("--only", default="lef,gds,netlist,liberty")
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="frozen die size in um, for the one-lane derivative")
     arguments = parser.parse_args()
+    if arguments.die:
+        global DIE
+        DIE = tuple(arguments.die)
     selected = arguments.only.split(",")
     # Ports without arcs in the model are judged by their loads in the netlist.
     if "liberty" in selected and "netlist" not in selected:
