@@ -108,3 +108,19 @@ one-lane-equivalence: $(OL_FLOW)/eco.odb
 
 one-lane-equivalence-bad: $(OL_FLOW)/eco.odb
 	$(MAKE) --no-print-directory -o $(OL_FLOW)/final.v equivalence-bad $(OL_EQ) EQ_BROKEN=$(ROOT_DIR)/build/equivalence/one_lane_broken
+
+# The derivative's bench must fail on its copy with the crossbar's sample halves swapped,
+# which only the one-lane datapath has
+.PHONY: one-lane-bench-bad
+one-lane-bench-bad: $(OL_DESIGN)
+	rm -rf $(OL_DIR)/bad_bench && mkdir -p $(OL_DIR)/bad_bench
+	cp -r $(OL_SRC)/rtl $(OL_DIR)/bad_bench/
+	sed -i 's/assign lane_word\[bank\]\[0\] = odd_q ? bank_data\[bank\]\[63:32\] : bank_data\[bank\]\[31:0\];/assign lane_word[bank][0] = odd_q ? bank_data[bank][31:0] : bank_data[bank][63:32];/' \
+	    $(OL_DIR)/bad_bench/rtl/tap_crossbar.sv
+	grep -q "odd_q ? bank_data\[bank\]\[31:0\]" $(OL_DIR)/bad_bench/rtl/tap_crossbar.sv
+	python3 -c 'import json,sys; d = json.load(open(sys.argv[1])); print("\n".join([sys.argv[2]] + [f.replace(sys.argv[3], sys.argv[4]) for f in d["files"]] + ["rtl/macro_models/fakeram_256x64.sv", "rtl/macro_models/fakeram7_128x64.sv"] + d["bench"]["files"]))' \
+	    $(OL_DESIGN) $(CELL_MODELS) build/one_lane/src/rtl build/one_lane/bad_bench/rtl > $(OL_DIR)/bad_bench/files.f
+	if cd $(ROOT_DIR) && $(POPPY) sim -f $(OL_DIR)/bad_bench/files.f --top windermere_tb --seed $(SIM_SEED) --threads 3 --timescale 1ns/1ps \
+	    +test=workload +period_ns=0.709 > $(OL_DIR)/bad_bench/workload.log 2>&1 && tail -1 $(OL_DIR)/bad_bench/workload.log | grep -qx "BENCH PASS"; \
+	    then echo "the one-lane bench passed swapped sample halves"; exit 1; fi
+	grep -m1 "BENCH FAIL" $(OL_DIR)/bad_bench/workload.log
