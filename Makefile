@@ -71,8 +71,8 @@ vt-share-bad:
 # Whole sign-off of the routed block, with the project's own checks
 # SIGNOFF_FLAGS passes --record or --release to the whole run.
 SIGNOFF_FLAGS ?=
-# Release 1.1's layout comes first, then the ECO on it; each configuration is judged in a
-# whole run of its own, one after the other.
+# Release 1.1's layout comes first, then the ECO on it, then the one-lane derivative; each
+# configuration is judged in a whole run of its own, one after the other.
 signoff: synth route gds checks vt-share flow-results four-state scan-shift idle-ratio views
 	$(MAKE) --no-print-directory checks CHECK_STAGE=eco
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/windermere -j 4 $(SIGNOFF_FLAGS)
@@ -80,6 +80,7 @@ signoff: synth route gds checks vt-share flow-results four-state scan-shift idle
 	$(MAKE) --no-print-directory saturation-own-checks
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(SIGNOFF_OUT)/windermere_eco -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory saturation-views-check
+	$(MAKE) --no-print-directory one-lane-signoff
 
 # Release 1.2: the saturation ECO
 # Its sign-off configuration and the project's own checks of the ECO's database. The
@@ -124,21 +125,44 @@ saturation-lef-bad: saturation-views
 
 saturation-own-checks: saturation-checks saturation-four-state saturation-bench-lanes1 saturation-logic-mutants saturation-scan-shift saturation-idle-ratio saturation-views saturation-lef
 
-# The test command of the README and of CI. Every step runs, except that a
-# failed synthesis or placement stops the steps that need its result.
+# The test command of the README and of CI. The two blocks' steps run side by side, each
+# list in order, at pinned thread counts. Every step runs, except that a failed synthesis,
+# placement or routing stops the rest of its list.
 CI_STEPS := model-check bench mutants coverage four-state four-state-bad bench-lanes1 bench-lanes1-bad synth layout checks check-floorplan-bad check-outline-bad early route flow-results flow-results-bad vt-share vt-share-bad scan-shift scan-shift-bad idle-ratio idle-ratio-bad views views-check-bad slices-check-bad equivalence equivalence-bad \
 	saturation-bench saturation-bench-bad saturation-mutants saturation-coverage saturation-logic-mutants saturation-bench-lanes1 saturation-stage saturation-stage-bad saturation-equivalence saturation-equivalence-bad
+CI_ONE_LANE_STEPS := one-lane-bench one-lane-bench-bad one-lane-mutants one-lane-coverage one-lane-synth one-lane-place one-lane-checks-placed \
+	one-lane-check-floorplan-bad one-lane-check-outline-bad one-lane-check-scan-bad one-lane-early one-lane-route one-lane-flow-results \
+	one-lane-flow-results-bad one-lane-equivalence one-lane-equivalence-bad
+CI_STOPS := synth layout route one-lane-synth one-lane-place one-lane-route
+CI_PINNED := THREADS=6 OL_THREADS=6 SIGNOFF_CORES=6
+.PHONY: ci-two-lane ci-one-lane
+
+# Steps $(1) in order; the last line of build/ci/$(2).result counts them
+define ci_list
+	@mkdir -p build/ci; passed=0; failed=0; failures=""; \
+	for step in $(1); do \
+	    echo "ci: make $$step"; \
+	    if $(MAKE) --no-print-directory -j 1 $(CI_PINNED) $$step; then passed=$$((passed + 1)); \
+	    else echo "ci: step $$step failed"; failed=$$((failed + 1)); failures="$$failures $$step"; \
+	        case " $(CI_STOPS) " in *" $$step "*) break ;; esac; fi; \
+	done; \
+	echo "$$passed $$failed$$failures" > build/ci/$(2).result; \
+	echo "ci $(2): $$passed passed, $$failed failed$${failures:+:$$failures}"
+endef
+
+ci-two-lane:
+	$(call ci_list,$(CI_STEPS),two_lane)
+
+ci-one-lane:
+	$(call ci_list,$(CI_ONE_LANE_STEPS),one_lane)
 
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	    echo "ci: make $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else echo "ci: step $$step failed"; failed=$$((failed + 1)); failures="$$failures $$step"; \
-	        case $$step in synth|layout|route) break ;; esac; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed$${failures:+:$$failures}"; \
-	test $$failed -eq 0
+	rm -rf build/ci
+	-$(MAKE) --no-print-directory -j 2 --output-sync=target ci-two-lane ci-one-lane
+	@cat build/ci/two_lane.result build/ci/one_lane.result > /dev/null || { echo "ci: a step list did not finish"; exit 1; }
+	@read passed failed failures < build/ci/two_lane.result; read passed1 failed1 failures1 < build/ci/one_lane.result; \
+	echo "$$((passed + passed1)) passed, $$((failed + failed1)) failed$${failures:+: $$failures}$${failures1:+ $$failures1}"; \
+	test $$((failed + failed1)) -eq 0
 
 # Hand-off views read back once as the integrator reads them (VIEWS_DIR, against the
 # layout in BUILD_DIR and its sign-off report), and a LEF with a stream pin moved to the
@@ -248,7 +272,7 @@ one-lane-views-check:
 one-lane-early: one-lane-place one-lane-source
 	$(SIGNOFF) run $(OL_CONFIG) --early $(OL_FLOW)/place.def --out $(SIGNOFF_OUT)/one_lane_early -j $(SIGNOFF_CORES)
 
-one-lane-own-checks: one-lane-checks one-lane-vt-share one-lane-flow-results one-lane-four-state one-lane-scan-shift one-lane-idle-ratio one-lane-views
+one-lane-own-checks: one-lane-checks-placed one-lane-checks one-lane-vt-share one-lane-flow-results one-lane-four-state one-lane-scan-shift one-lane-idle-ratio one-lane-views
 
 # Whole sign-off of the derivative with its own checks on the same database
 one-lane-signoff: one-lane-own-checks
@@ -277,3 +301,11 @@ one-lane-check-scan-bad: one-lane-scan_stitch
 	if CHECK_INPUT=$(OL_FLOW)/bad_scan.def $(OL_CHECK) flow/check_floorplan.tcl >> $(OL_FLOW)/bad_scan.log 2>&1; then echo "scan check passed a bad input"; exit 1; fi
 	grep -q "FAIL chain 0: .* is clocked by 'hclk'" $(OL_FLOW)/bad_scan.log
 	grep -c "^FAIL" $(OL_FLOW)/bad_scan.log
+
+# The derivative's flow results must fail on its own log with a setup miss written in
+.PHONY: one-lane-flow-results-bad
+one-lane-flow-results-bad: one-lane-route
+	sed 's/^worst slack max .*/worst slack max -4.2/' $(OL_FLOW)/eco.log > $(OL_FLOW)/bad_results.log
+	grep -q "^worst slack max -4.2$$" $(OL_FLOW)/bad_results.log
+	if python3 tests/flow_results.py $(OL_FLOW)/bad_results.log $(OL_FLOW)/route.drc.rpt signoff/pending > $(OL_FLOW)/bad_results.out; then echo "flow results passed a setup miss"; exit 1; fi
+	grep "^FAIL flow_setup" $(OL_FLOW)/bad_results.out

@@ -160,3 +160,64 @@ below. The plan was fixed before the ECO stage was written.
      - The table says where each skid loads its flag. The ECO stage writes the chain table anew, and the scan shift traces polarity from the netlist.
      - scan shift through all eight chains of the ECO's netlist; floorplan and scan check on the ECO's database
 
+
+One-lane derivative
+-------------------
+
+The derivative's plan (the specification's section One lane, subsection
+One-lane derivative) was given with the requirements and the interface
+description to a reviewer who had no part in it. The reviewer worked the
+outline, area and pin counts against the smaller core, the crossbar's wire
+lengths from sixteen banks to one lane, a chirp boundary inside the read
+window, the idle ratio with fewer registers behind the same tree, and the
+first cycle after each reset, and found the seven faults below. The first
+layout (run 21) was built from the same scripts while the review ran. No
+finding changed a script, the RTL or the layout; all were fixed in the
+documents. The reviewer found no fault in the outline derivation, the fit of
+the macros, the pin counts, the crossbar distance (about 121 um for the worst
+bit pair), the chirp boundary at frame start and end, or the resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R4-1
+     - medium
+     - The floorplan table's spans added up to 149 um against a core of 147.042 um, the inner-east slot was narrower than a bank, and the strip was 28 um against the text's 25.92 um.
+     - The table gives every edge on the die from the macro script's arithmetic (west strip 2.16 to 28.08 um, spine 76.64 to 100.64 um).
+     - floorplan check on run 21's placed and routed databases (macros in the core, outer-east banks flush, orientations); ``macros:`` line of the macro stage's log
+   * - R4-2
+     - medium
+     - Synthesis at one lane missed the clock by 198 ps (run 14's RTL) and the plan had no way to close it.
+     - The plan gives the derivative's synthesis estimate (-75 ps) and says that the layout closes it by sizing, as at two lanes.
+     - sign-off's ``slack`` check on run 21 (setup +18.5 ps at SS, 5.2% SLVT)
+   * - R4-3
+     - low
+     - The stack's top (173.8 um) and the 49 um above it read as core coordinates, where they are 172.8 and 47.8 um, and the plan left out that only about 24 um of full-width rows remain above the coefficient macros.
+     - The plan says that its heights are die coordinates and gives the coefficient macros' span and the 23.4 um above their halos.
+     - floorplan check on run 21 (macros on the M4 pin tracks, in the core)
+   * - R4-4
+     - low
+     - The idle estimate took 5.8 mW where the specification gives 5.5 mW, and the plan did not say at which corner, on which cells or with which workload the ratio is measured.
+     - The plan gives 5.5 mW, the measurement (standard cells, TT, the one-lane bench's workload on the routed netlist) and the measured 12.92%.
+     - ``make one-lane-idle-ratio`` on run 21 (42.6 mW full load, 5.50 mW idle, 12.92%)
+   * - R4-5
+     - low
+     - "Each issue reads the banks of both samples" read as if masked taps enabled banks. At m = 127 with M = 128 the masked taps point at banks that the writer may be filling.
+     - The text says that each issue enables the banks of both samples' unmasked taps, as at two lanes.
+     - sign-off bench of ``windermere_one_lane``, runs ``short_frames`` and ``long_frames`` (the window bank's assertion that a read and a write never meet on a bank)
+   * - R4-6
+     - low
+     - The claim of two or three banks of each window in every column rests on a bank order that the plan did not give; with bank j in column j / 4 a window takes 4, 4, 1 and 0.
+     - The plan gives the bank-to-tier-and-column table.
+     - ``macros.tcl`` of the derivative (bank slots); floorplan check on run 21
+   * - R4-7
+     - low
+     - The interface asked for 20 ns of reset, which in shift mode is two edges of a 10 ns clock, while the partner's chain needs 5 hclk cycles.
+     - The interface now gives 20 ns in functional mode and 8 cycles of the slower clock in any mode (80 ns in shift mode), as the specification does.
+     - scan shift through all eight chains of run 21 (reset held over the shift); bench runs ``reset_sweep`` and ``reset_both``

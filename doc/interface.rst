@@ -295,4 +295,5 @@ reset                                               still set for up to 5 hclk c
 =================================================== ===========================================================
 
 Reset values and reset rules are in *Windermere-RVP specification*, section
-Resets. Each reset must stay asserted for at least 20 ns.
+Resets. Each reset must stay asserted for at least 20 ns in functional mode, and for at
+least 8 cycles of the slower clock in any mode (80 ns in shift mode).

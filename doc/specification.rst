@@ -358,9 +358,10 @@ with the odd sample's result, one stage later than at two lanes.
 
 In the keystone pass the writer still writes a whole beat in one cycle. The
 reader issues every beat twice, first with the even sample's positions (lane
-0's at two lanes) and then with the odd sample's (lane 1's). Each issue reads
-the banks of both samples and the coefficient phase of its own sample, and
-the crossbar takes the even or odd half of each bank word. One lane needs one
+0's at two lanes) and then with the odd sample's (lane 1's). Each issue
+enables the banks of both samples' unmasked taps, the same enables as at two
+lanes, and reads the coefficient phase of its own sample. The crossbar takes
+the even or odd half of each bank word. One lane needs one
 coefficient pair, two 128x64 macros, so the block holds 18 macros in all.
 
 For example, with N = 512 and both streams at full rate, the spectral port
@@ -431,7 +432,15 @@ cells                          50,006
 registers                      10,850
 macros                         18
 area with macros (um2)         19,055.1
+setup at SS, estimate (ps)     -75
 ============================== ============
+
+Synthesis estimates the wires, the clock tree and the port buffers, and its
+worst path ends at ``ks_out_tdata`` from the output buffer's read pointer. At
+two lanes the same estimate was short by a similar amount and the layout
+closed it with sizing and a few SLVT cells. The derivative has no timing plan
+of its own beyond that: its first layout (run 21) met setup at SS with
+18.5 ps in hand in sign-off, with 5.2% SLVT cells.
 
 Outline
 ^^^^^^^
@@ -457,32 +466,50 @@ block again spreads each window over the columns (two or three banks from
 each). What changes is the spine, which holds one lane instead of two, and the
 west strip, which holds one spectral lane and one CORDIC.
 
-============== =============================================================
-x from west    content
-============== =============================================================
-0 to 28 um     keystone skids, writer and output at the south end, the
-               spectral skids, lane and CORDIC from y = 60 um northwards
-28 to 45 um    outer-west bank column, mirrored so that the pins face east
-45 to 60 um    channel with those banks' read registers
-60 to 77 um    inner-west bank column, pins east
-77 to 101 um   spine: the inner banks' read registers, the crossbar and the
-               keystone lane
-101 to 117 um  inner-east bank column, pins west
-117 to 132 um  channel
-132 to 149 um  outer-east bank column, flush with the core edge
-============== =============================================================
+================== =========================================================
+x on the die (um)  content
+================== =========================================================
+2.16 to 28.08      west strip: keystone skids, writer and output at the south
+                   end, the spectral skids, lane and CORDIC from y = 60 um
+                   northwards
+28.08 to 44.80     outer-west bank column, mirrored so that the pins face east
+44.80 to 59.92     channel with those banks' read registers
+59.92 to 76.64     inner-west bank column, pins east
+76.64 to 100.64    spine: the inner banks' read registers, the crossbar and
+                   the keystone lane
+100.64 to 117.36   inner-east bank column, pins west
+117.36 to 132.48   channel
+132.48 to 149.20   outer-east bank column, flush with the core edge
+================== =========================================================
 
-The spine is 24 um wide. The lane's tap band has eight columns of 32 bits,
+The spine is 24 um wide from macro edge to macro edge, with 22.92 um of rows
+between the halos. The lane's tap band has eight columns of 32 bits,
 about 2.4 um apart, so the crossbar's select and the K3 logic fit between
 them as in the two-lane spine (about 1.9 um a column there). The channels keep
 14.04 um of rows between their halos. What is left of the core's width west
 of the outer-west column, 25.92 um, is the west strip. The banks stand in four
-tiers of 43.2 um from the south core edge up to y = 173.8 um. The coefficient
-macro of taps 0 to 3 sits over the inner-west column and that of taps 4 to 7
-over the inner-east column, both 2.16 um above the top bank and facing the
+tiers of 43.2 um from the south core edge (y = 2.16 um on the die) up to
+y = 173.76 um. Bank k stands in tier k / 4 and in column k mod 4 of the order
+inner-west, inner-east, outer-west, outer-east:
+
+====== ============ ============ ============ ============
+tier   inner-west   inner-east   outer-west   outer-east
+====== ============ ============ ============ ============
+3      12           13           14           15
+2      8            9            10           11
+1      4            5            6            7
+0      0            1            2            3
+====== ============ ============ ============ ============
+
+Any nine consecutive banks (mod 16) then take three banks from one column and
+two from each of the others. The coefficient macro of taps 0 to 3 sits over
+the inner-west column and that of taps 4 to 7 over the inner-east column,
+both 2.16 um above the top bank (y = 177.12 to 198.72 um) and facing the
 spine, because the tap band's west half takes taps 0 to 3 and its east half
-taps 4 to 7. Above the stack, 49 um of rows hold the phase generator, the rest
-of the spectral pass, and the AHB slave and crossings under the north pins.
+taps 4 to 7. Above the stack, 49 um of rows up to the core's top edge hold the
+phase generator, the rest of the spectral pass, and the AHB slave and
+crossings under the north pins. Above the coefficient macros' halos 23.4 um
+of full-width rows remain.
 Macros keep halos of 0.54 um at their sides and 0.60 um above and below, where
 no row remains.
 
@@ -515,11 +542,15 @@ banks, 2 coefficient halves, the phase generator and CORDIC, the spectral
 lane, the keystone writer, the reader and the keystone lane. The free part of
 clk keeps about 1,690 registers, the same as at two lanes, because the stream
 skids, the pass controllers and the synchronizers do not shrink with the
-lanes. Idle power is therefore about that of the two-lane block (5.8 mW),
-while full load falls with the gated registers (about 8,400 against 11,100)
-and the datapath. We expect full load near 49 mW and an idle ratio near 11%,
-against the limit of 15%. The measured figure comes from the idle-ratio run
-on the routed derivative.
+lanes. Idle power is therefore about that of the two-lane block (5.5 mW on
+run 14), while full load falls with the gated registers (about 8,400 against
+11,100) and the datapath. We expected full load near 50 mW and an idle ratio
+near 11%, against the limit of 15%. The ratio is measured as at two lanes:
+standard-cell power at TT on the routed derivative's database and parasitics,
+with the activity of the one-lane bench's sustained workload run on its
+routed netlist (full-load window, then the idle window). On run 21 full load
+came out lower than expected, 42.6 mW, with idle at 5.50 mW, so the ratio is
+12.92%. The slice check also runs on the routed derivative.
 
 Clocking
 --------
