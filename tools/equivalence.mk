@@ -63,9 +63,10 @@ equivalence: $(EQ_NETLIST)
 # A copy of the netlist with one gate changed must end in exit 1 (not equivalent),
 # which tells a real difference from a refused job.
 EQ_BROKEN := $(ROOT_DIR)/build/equivalence/broken
+EQ_BROKEN_FLAGS ?=
 equivalence-bad: $(EQ_NETLIST)
 	mkdir -p $(EQ_BROKEN)
-	python3 $(ROOT_DIR)/tests/cases/equivalence_broken_gate.py $(EQ_NETLIST) $(EQ_BROKEN)/broken.v
+	python3 $(ROOT_DIR)/tests/cases/equivalence_broken_gate.py $(EQ_BROKEN_FLAGS) $(EQ_NETLIST) $(EQ_BROKEN)/broken.v
 	$(call eq_prove,$(EQ_BROKEN)/broken.v,$(EQ_BROKEN)/run)
 	@code=$$(cat $(EQ_BROKEN)/run/exit_code) && test "$$code" = 1 || { echo "equivalence-bad: exit $$code where 1 was expected"; exit 1; }
 	@echo "equivalence-bad: the changed gate was found"

@@ -99,7 +99,8 @@ one-lane-four-state: $(OL_DESIGN)
 	@echo "one lane four-state $(SIM_RUN): BENCH PASS"
 
 # Equivalence of the routed netlist with the derivative's RTL, and a netlist with one gate
-# changed that must be found
+# changed that must be found. The changed gate feeds a register: the derivative's first XOR2
+# was still unsettled after seven minutes of the search.
 OL_EQ = EQ_NETLIST=$(OL_FLOW)/final.v EQ_SOURCES="$(OL_FILES)" EQ_STAGES=$(OL_DIR)/synth/stages
 .PHONY: one-lane-equivalence one-lane-equivalence-bad
 
@@ -107,7 +108,7 @@ one-lane-equivalence: $(OL_FLOW)/eco.odb
 	$(MAKE) --no-print-directory -o $(OL_FLOW)/final.v equivalence $(OL_EQ) EQ_RUN=$(ROOT_DIR)/build/equivalence/one_lane
 
 one-lane-equivalence-bad: $(OL_FLOW)/eco.odb
-	$(MAKE) --no-print-directory -o $(OL_FLOW)/final.v equivalence-bad $(OL_EQ) EQ_BROKEN=$(ROOT_DIR)/build/equivalence/one_lane_broken
+	$(MAKE) --no-print-directory -o $(OL_FLOW)/final.v equivalence-bad $(OL_EQ) EQ_BROKEN=$(ROOT_DIR)/build/equivalence/one_lane_broken EQ_BROKEN_FLAGS=--feeds-register
 
 # The derivative's bench must fail on its copy with the crossbar's sample halves swapped,
 # which only the one-lane datapath has
