@@ -29,9 +29,12 @@ foreach inst [$block getInsts] {
 
 # Outline frozen at RTL freeze
 # The figures are what 62% utilization at 1.5:1 gave for the frozen RTL (the derivation
-# below), written out so that a later synthesis cannot move the outline.
-set die_width 164.646
-set die_height 244.89
+# below), written out so that a later synthesis cannot move the outline. The one-lane
+# derivative's floorplan script sets its own before it sources this one.
+if {![info exists die_width]} {
+    set die_width 164.646
+    set die_height 244.89
+}
 set margin 2.16
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
