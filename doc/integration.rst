@@ -290,3 +290,44 @@ The read data bits gain 28.6 and 33.7 ps at SS against the 1.25 ns that the
 AHB-Lite fabric leaves the block. ``irq`` and the other read data bits moved
 by under 3 ps, because their clock leaves gained new registers.
 
+
+One-lane derivative
+-------------------
+
+The derivative (level ``windermere_one_lane``) is a hard block of its own with
+the same cell name (``windermere``), ports, pin sides and pin order, clocks,
+resets and supply pattern as the two-lane block, on a die of 151.362 x
+224.910 um. Its keystone pins sit at y = 2 to 59 um on the west edge, the
+spectral pins above them, and ``clk`` at x = 88.6 um on the north edge, with the
+test ports west of it and AHB-Lite east of it. ``make one-lane-views`` writes
+its views into ``build/one_lane/views``, and ``make one-lane-views-check``
+reads them back as described above, against run 21's sign-off report and the
+derivative's die.
+
+=========  ======  ============================================================
+view       result  notes
+=========  ======  ============================================================
+LEF        PASS    SIZE 151.362 x 224.91, 381 signal pins on their edges
+Liberty    PASS    both corners, figures below
+netlist    PASS    59,238 instances, none unresolved, 381 ports
+GDS        PASS    the same sha256 for the view, the layout and sign-off's input
+=========  ======  ============================================================
+
+======  ============  ===================  =======  =======  ===============
+corner  ports         worst port           margin   hold     hold margin
+======  ============  ===================  =======  =======  ===============
+SS      stream in     ``spec_out_tready``  73.6     219.9    85.9
+SS      stream out    ``ks_out_tdata[6]``  101.9    418.6    112.9
+SS      AHB-Lite in   ``ahb_haddr[9]``     500.5    43.9     62.9
+SS      AHB-Lite out  ``ahb_hreadyout``    1020.7   236.3    129.5
+FF      stream in     ``ks_in_tvalid``     226.9    148.6    39.9
+FF      stream out    ``spec_out_tdata``   261.0    248.3    59.9
+FF      AHB-Lite in   ``ahb_haddr[9]``     886.7    35.2     26.0
+FF      AHB-Lite out  ``ahb_hreadyout``    1142.5   125.6    64.4
+======  ============  ===================  =======  =======  ===============
+
+Margins are in ps, read as in section Reading the views back. The models give
+clk's insertion delay as 206.9 to 323.3 ps at SS and 127.5 to 201.7 ps at FF,
+and hclk's as 80.0 to 88.5 ps and 48.6 to 54.3 ps. Sign-off's mean register
+arrival on run 21 is 305.7 ps (clk) and 106.8 ps (hclk) at SS, and 188.4 ps
+and 61.2 ps at FF.

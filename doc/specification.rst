@@ -335,7 +335,7 @@ One lane
 --------
 
 ``LANES`` is a parameter of the top module. The block is planned and laid out
-at 2, and it also builds at 1. Elaboration stops with an error at any other
+at 2, and the one-lane derivative below is laid out at 1. Elaboration stops with an error at any other
 value. At one lane each pass has a single datapath that handles one sample a
 cycle, so a pass needs two cycles for a beat and 512 cycles for a chirp of 512
 samples. The function is the same bit for bit, so the reference model does not
@@ -384,8 +384,9 @@ beat waits one cycle for its odd sample's read, which is issued a cycle after
 the even one. The latency limits stay at 8 and 12 cycles, and the limit on
 chirp cycles is 512 at one lane. The one-lane column comes from the
 testbench's workload run at ``LANES`` = 1 (``make bench-lanes1``, which runs
-all eleven runs of the bench at one lane in the simulator). Sign-off runs the
-bench at two lanes only.
+all eleven runs of the bench at one lane in the simulator). The two-lane
+block's sign-off runs the bench at two lanes, and the derivative's at one lane
+(all twelve runs of the patched bench).
 
 Synthesis was run at both sizes on the RTL of run 14 (commit 603bc04 and
 later), at the slow corner with the flow's settings. At one lane it gives

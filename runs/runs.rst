@@ -301,6 +301,26 @@ decaps.
      - 0
      - 25,154
      - ``saturation_eco.rst``
+   * - 21a
+     - one-lane derivative, first pass (commit bd01627)
+     - eco
+     - +12.6
+     - 0
+     - +26.6 / +10.4
+     - 6 edges over the reserve, none over capacity
+     - 0
+     - 21,016
+     - ``one_lane.rst``
+   * - 21
+     - same, clean checkout of ec954ce, ``--record``
+     - eco
+     - +12.6
+     - 0
+     - +26.6 / +10.4
+     - 6 edges over the reserve, none over capacity
+     - 0
+     - 21,016
+     - ``one_lane.rst``
 
 Synthesis of the RTL at commit e78e2d0 gave 70,347 cells, of which 13,463 are
 registers, and 22,628 um2 including 12,680 um2 of SRAM. Its own estimate
@@ -348,4 +368,9 @@ log's design area).
 Runs 20a to 20e are trials of the saturation ECO on run 19's routed database,
 and run 20 is release 1.2's layout (``saturation_eco.rst``). The ECO stage adds
 419 cells and moves none, so the area column grows by 45 um2 over run 19.
+
+Runs 21a and 21 are the one-lane derivative's first layout, in the working
+checkout and from a clean checkout, with the same routed DEF
+(``one_lane.rst``). Run 21's whole sign-off run wrote the derivative's rows of
+``signoff.csv``. The area column counts macros, as from run 15 on.
 

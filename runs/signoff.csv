@@ -41,3 +41,24 @@ windermere-eco,setup_slack_ns,0.016364
 windermere-eco,synth_cells,70020
 windermere-eco,timed_endpoints,57160
 windermere-eco,wire_length_um,656452
+windermere_one_lane,bench_idle_end_ns,21550.4
+windermere_one_lane,bench_idle_start_ns,19450.4
+windermere_one_lane,bench_keystone_chirp_cycles,512
+windermere_one_lane,bench_keystone_latency_cycles,9
+windermere_one_lane,bench_load_end_ns,17174.1
+windermere_one_lane,bench_load_start_ns,6293.1
+windermere_one_lane,bench_spectral_chirp_cycles,512
+windermere_one_lane,bench_spectral_latency_cycles,7
+windermere_one_lane,cell_area_um2,8868.84
+windermere_one_lane,core_area_um2,32436
+windermere_one_lane,die_area_um2,34042.8
+windermere_one_lane,excepted_endpoints,1624
+windermere_one_lane,exceptions,20
+windermere_one_lane,hold_slack_ns,0.010001
+windermere_one_lane,max_delays_ns,2.668
+windermere_one_lane,period_ns,0.709
+windermere_one_lane,power_mw,116.026
+windermere_one_lane,setup_slack_ns,0.018546
+windermere_one_lane,synth_cells,49988
+windermere_one_lane,timed_endpoints,46284
+windermere_one_lane,wire_length_um,408874

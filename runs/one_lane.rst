@@ -1,0 +1,112 @@
+One-lane derivative: first layout and sign-off
+==============================================
+
+The one-lane derivative (``windermere_one_lane``) is release 1.2's function at
+``LANES`` = 1, laid out on an outline of its own (die 151.362 x 224.910 um,
+core 147.042 x 220.590 um, fixed in commit bd01627). Its plan is the
+specification's subsection One-lane derivative. This record covers its first
+pass: run 21a in the working checkout and run 21, the same layout built by
+``make one-lane-signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit ec954ce. Both routed DEFs have the sha256 ``d1637149a13d20e5...``, so
+the figures below belong to both.
+
+What was built
+--------------
+
+The derivative's copy is release 1.1's RTL with the saturation patches and
+the two patches of ``eco/one_lane`` (the top's default ``LANES`` = 1, the
+bench at one lane with no parameter override). Synthesis with the two-lane
+script gave 50,006 cells (10,850 registers, 18 macros) and 19,055.1 um2. The
+layout runs the two-lane stages, except the floorplan and the macro placement,
+which have scripts of their own in ``flow/one_lane``. The slice script now
+sizes the tap band by the number of lanes (eight columns a lane), which left
+both released two-lane DEFs byte for byte as recorded in ``release.rst``
+(checked on a clean checkout of bd01627).
+
+The first pass needed no fix. It met setup and hold in the flow and in
+sign-off, routed with no violation, and every own check passed on it, so there
+was no violation to burn down. The sign-off run in the working checkout failed
+only its ``record`` check, because ``signoff.csv`` had no row for the level
+yet; the clean-checkout run with ``--record`` wrote them.
+
+What was read
+-------------
+
+The layout picture (``doc/layout_one_lane.png``) shows the four bank columns,
+the spine with the tap band at the stack's centre, the two coefficient macros
+over the inner columns and the spectral pass in the west strip and above the
+stack, as planned. The global router's congestion report lists 6 gcell edges
+over the capacity that the 10% reserve leaves, at the macro edges beside the
+spine and the east channel, none short of real tracks (run 19 at two lanes:
+59).
+
+The ten worst setup paths at SS in the flow's timing (``flow/worst_paths.tcl``)
+are eight CORDIC stages of the one spectral lane (+12.6 to +17.9 ps, 17 to 20
+cells deep) and two paths of the phase generator's position register (+16.0
+and +16.1 ps). The crossbar and the keystone lane are not among them, and the
+port paths into the bank gate enable registers keep 43.8 ps after the clock
+tree stage. The ten worst hold ends at FF (+10.4 to +11.0 ps) are all scan
+links: tap operand, skid, position and frame-queue registers and one CORDIC
+register.
+
+====================================== =========== ===========
+flow figure (ps, SS setup / FF hold)   setup       hold
+====================================== =========== ===========
+placement (ideal clocks)               +21.5       n/a
+clock tree                             +13.3       +10.0
+global route, before repair            -55.3       -0.4
+global route, after repair             +7.7        +9.4
+detailed route, extracted              +9.5        +7.9
+post-route repair                      +12.6       +10.4
+====================================== =========== ===========
+
+Sign-off
+--------
+
+Run 21's whole sign-off (``signoff run signoff/windermere_one_lane.toml
+--record``) ended in SIGNOFF PASS.
+
+======================================== ======================================
+figure                                   run 21
+======================================== ======================================
+setup at SS, func / shift                +18.5 ps / +449.5 ps
+hold at FF / SS                          +10.0 ps / +26.6 ps
+worst setup end                          CORDIC stage ``x_q[5][0]`` to ``y_q[6][15]``
+worst hold end                           CORDIC scan link ``z_q[1][11]`` to ``z_q[1][17]``
+port skew (clk, SS)                      27.4 ps of 35.5 ps (bank 7's enable register)
+clock latency at SS, slew at TT          306 ps, 31.0 ps
+static IR drop, worse rail               1.44%
+power on the full-load window (TT)       116.0 mW, 73.7 mW of it in the SRAMs (estimate)
+cells                                    49,886 logic cells, 59,220 placed
+utilization, routed                      64.8%
+router violations, DRC, LVS              0, clean, clean
+coverage (lines, branches)               100%, 99.7%
+mutants (all, control)                   30 of 30, 20 of 20 with the second bench; 96.7% and 95.0% by the main bench
+bench figures                            chirp cycles 512 and 512, latency 7 and 9 cycles
+======================================== ======================================
+
+The project's own checks on the same database:
+
+======================================== ======================================
+check                                    run 21
+======================================== ======================================
+floorplan and scan check, placed         pass (``make one-lane-checks-placed``)
+floorplan and scan check, routed         pass, utilization 64.2%, chains of 1,440 and 1,441 (7 on clk) and 696 (hclk)
+slices, routed                           2,218 registers in 55 columns, none moved
+scan shift, all eight chains             SCAN PASS
+four-state run (``reset_both``)          BENCH PASS
+SLVT share                               5.2% (3,085 of 59,220 cells)
+idle ratio                               12.92% (5.504 of 42.611 mW at TT)
+hand-off views read back                 LEF, GDS, netlist, Liberty SS and FF
+equivalence, routed netlist to RTL       equivalent
+======================================== ======================================
+
+What was not checked
+--------------------
+
+The gate-enable mutants of the window banks are caught only by the second
+bench (``+idle_gates``), as at two lanes, so at a release the main bench's
+96.7% and 95.0% count. Power and IR drop rest on the SRAMs' typical views and
+the specification's macro power. The derivative's outline is not yet in its
+locked limits, so no sign-off goal holds the die area; the floorplan check
+holds it to the fixed figures instead.

@@ -5,9 +5,19 @@ automotive imaging-radar processor. The FFT engine on its west side sends every
 dechirped chirp through it twice. The spectral pass rotates each range-frequency
 sample by a phasor whose phase is quadratic in bin, and the keystone pass resamples
 every bin along slow time with an 8-tap, 128-phase interpolator over a 16-chirp
-window. It is a flat ASAP7 block at 1.41 GHz with 16 window banks (256x64) and 4
-coefficient macros (128x64), configured over AHB-Lite at 400 MHz. `LANES` is 2, so
-both passes take two samples a cycle.
+window. It is a flat ASAP7 block at 1.41 GHz with 16 window banks (256x64),
+configured over AHB-Lite at 400 MHz. The repository builds two blocks from one
+RTL:
+
+- `windermere`, the two-lane block (`LANES` = 2, two samples a cycle in each
+  pass, 4 coefficient macros, about 83,000 cells). Releases 1.0 to 1.2 are its
+  layouts; release 1.2 is signed off.
+- `windermere_one_lane`, the one-lane derivative for the SoC's lower-cost
+  variant (`LANES` = 1, one sample a cycle, 512 cycles a chirp, 2 coefficient
+  macros, about 59,000 cells), with release 1.2's function on an outline of its
+  own. Its first layout, run 21, is signed off (SIGNOFF PASS); its release
+  follows once its outline stands in its locked limits. See
+  [One-lane derivative](#one-lane-derivative).
 
 <img src="doc/layout.png" alt="Routed layout" width="240">
 
@@ -158,12 +168,71 @@ came after the freeze, each with its reason:
 The RTL of run 14 synthesizes to 69,460 cells (13,463 registers) and 22,579 um2,
 of which 12,680 um2 are SRAM.
 
-## One lane
+## One-lane derivative
 
-`LANES` = 1 builds a block with one lane in each pass and one coefficient pair
-(18 macros). It synthesizes to 50,256 cells and passes all eleven bench runs
-(`make bench-lanes1`). No layout has been built at one lane, and sign-off
-judges the two-lane block only.
+<img src="doc/layout_one_lane.png" alt="Routed one-lane layout" width="200">
+
+The derivative (`signoff/windermere_one_lane.toml`, build folder
+`build/one_lane`, make targets `one-lane-*`) is release 1.1's RTL with the
+saturation patches and two patches of its own in [eco/one_lane](eco/one_lane):
+the top's `LANES` default becomes 1, and the bench takes one lane and
+instantiates the design with no parameter, as sign-off requires. Its floorplan
+and macro placement are its own ([flow/one_lane](flow/one_lane)); the other
+stages are the two-lane block's. The outline follows the two-lane rule (62% of
+20,108 um2 of cells with scan flops and macros, 1.5:1, 2.16 um margin, whole
+sites and rows): die 151.362 x 224.910 um, core 147.042 x 220.590 um, fixed in
+commit bd01627. The plan and its review are in the specification (section One
+lane) and [doc/design_review.rst](doc/design_review.rst) (R4-1 to R4-7); the run
+record is [runs/one_lane.rst](runs/one_lane.rst). The picture is run 21's routed
+block: bank columns, the spine with the one keystone lane, the two coefficient
+macros over the inner columns, the spectral pass in the west strip and above
+the stack.
+
+Its first layout met every target, so closure needed no fix. Run 21 was built
+by `make one-lane-signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+commit ec954ce and ended in SIGNOFF PASS, with the project's own checks passing
+on the same database; its routed DEF is byte for byte that of the working
+checkout's first pass (sha256 `d1637149a13d20e5...`). All figures below are run
+21's.
+
+| target | limit | run 21 | from |
+|---|---|---|---|
+| setup at SS, 5% OCV | slack >= 0 | +18.5 ps (func); +449.5 ps in shift | sign-off |
+| hold at SS and FF | slack >= 0 | +26.6 ps at SS, +10.0 ps at FF | sign-off |
+| SLVT share of cells | at most 28% | 5.2% (`make one-lane-vt-share`) | own check |
+| standard-cell idle power over full load | at most 15% | 12.92% (5.504 of 42.611 mW at TT, `make one-lane-idle-ratio`) | own check |
+| static IR drop per rail | at most 3% | 1.44% on the worse rail (estimate, SRAM power from the specification) | sign-off |
+| spectral latency | at most 8 cycles | 7 | sign-off bench `workload` |
+| keystone latency | at most 12 cycles | 9 | sign-off bench `workload` |
+| cycles per 512-sample chirp, each pass | at most 512 | 512 and 512 | sign-off bench `workload` |
+| slice registers within one site, one column per slice | all | 2,218 registers in 55 columns, none moved (`make one-lane-checks`) | own check |
+| scan shift through all 8 chains | pass | pass (7 clk chains of 1,440 to 1,441 flops, hclk 696) | own check |
+| no unknown control output after reset | pass | pass (`make one-lane-four-state`) | own check |
+| cells | about 50,000, ceiling 100,000 | 50,006 synthesized with the macros (49,886 as sign-off counts), 59,220 placed | synthesis, sign-off |
+| outline | 62% at 1.5:1 | die 151.362 x 224.910 um (34,043 um2); 64.8% routed | floorplan, sign-off |
+| port skew at port registers | at most 35.5 ps | 27.4 ps | sign-off |
+| DRC, LVS, router violations | clean | clean, clean, 0 | sign-off |
+| coverage (lines, branches) | at least 90% | 100%, 99.7% | sign-off |
+| mutants (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (29 and 19 by the main bench alone) | sign-off |
+
+What is closed: the derivative's plan and review, its source, bench, coverage
+and mutants in sign-off, synthesis and the outline, the layout and the first
+whole sign-off with its own checks, and its hand-off views (`make
+one-lane-views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in
+`build/one_lane/views`), read back by `make one-lane-views-check`.
+
+What is open at one lane:
+
+- The outline is not yet in `windermere_one_lane.limits.toml`, so no sign-off
+  goal holds the die area; the floorplan check holds the layout to the fixed
+  figures. The derivative's release waits for it.
+- The idle ratio of 12.92% has 2.1 points to the limit, against 6 at two lanes:
+  the free clock tree and its 1,684 registers do not shrink with the lanes,
+  while full load does (42.6 mW against 65.3 mW).
+- As at two lanes, the window banks' gate-enable mutants are caught only by
+  the second bench, which does not count at a release; the IR drop is static
+  on the SRAMs' typical views; the views' hold figures are read against
+  sign-off's mean arrival.
 
 ## Open items
 
@@ -212,7 +281,6 @@ two items (run 20: 12,253.9 um2 and 8.86%).
   the flat netlists only the 20 macro clock pins are left to watch.
 - The IR drop is static and fed over the rails' M9 pin shapes; power and IR rest
   on the SRAMs' typical-only views.
-- The one-lane build has no layout, and its timing after placement is unknown.
 - The views' port hold figures are read against sign-off's mean register
   arrival, which the Liberty models do not hold (see doc/integration.rst).
 
@@ -228,7 +296,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's self-check, the sign-off groups `lock`, `design`, `bench`,
+It runs two lists of steps side by side, one for each block, each in order at
+pinned thread counts (6 layout threads and 6 sign-off jobs a list). The
+two-lane list runs the model's self-check, the sign-off groups `lock`, `design`, `bench`,
 `mutants` and `coverage`, the four-state run, synthesis, the layout through
 placement, the floorplan, scan and slice checks, the early sign-off run on the
 placed block, the routing with its slack, router-violation and SLVT checks, the
@@ -238,10 +308,20 @@ netlist. For release 1.2 it then makes the patched copy and runs sign-off's
 `lock`, `design` and `bench` on `windermere-eco`, with its mutants and coverage,
 the 34 mutants of the new logic, the patched bench at one lane, the ECO stage on
 the routed database that it built, and the equivalence check of the ECO's
-netlist against the patched RTL. Each of the project's own checks also runs on
-a failing case (for the ECO: the patched bench on a mutant, the ECO stage on a
-cone that names a missing register, and the ECO's netlist with one gate
-changed). The summary line names any step that failed. `.ci/run` first
+netlist against the patched RTL. The one-lane list runs sign-off's `lock`,
+`design` and `bench` on `windermere_one_lane` with its mutants and coverage,
+the derivative's synthesis and layout through placement, its floorplan and
+scan checks on the stitched block, the early sign-off run on its placed block,
+its routing and post-route repair with the same failure rules as the two-lane
+flow, and the equivalence check of its routed netlist against its RTL. Each of
+the project's own checks also runs on a failing case (for the ECO: the patched
+bench on a mutant, the ECO stage on a cone that names a missing register, and
+the ECO's netlist with one gate changed; for the derivative: its workload with
+the crossbar's sample halves swapped, a stream pin moved south, an outline one
+row taller, two flops that trade chains, its routed log with a setup miss, and
+its netlist with one gate changed). Sign-off's own checks get no failing case
+from the project, at either size. The summary line names any step that
+failed. `.ci/run` first
 installs the Debian packages it calls when they are missing, and stops with a
 message when the sign-off command or one of the tools in tools/README.rst is
 absent. A fresh clone of commit 8ea4391 with an empty HOME passed it in 19.5
@@ -256,8 +336,10 @@ patches of [eco/saturation](eco/saturation) to a copy, synthesizes it, runs the
 ECO stage on release 1.1's routed database, runs the project's own checks on
 the ECO's database (`make saturation-own-checks`), writes its views into
 `build/saturation/views`, runs the whole sign-off of `windermere-eco` and
-reads those views back. `SIGNOFF_FLAGS` passes `--record` or `--release` to both
-whole runs. Build results go to `build/`.
+reads those views back. Last it builds the one-lane derivative, runs its own
+checks (`make one-lane-own-checks`) and views, its whole sign-off run and the
+views' read-back (`make one-lane-signoff`). `SIGNOFF_FLAGS` passes `--record`
+or `--release` to all three whole runs. Build results go to `build/`.
 
 ## Documents
 
@@ -266,5 +348,6 @@ whole runs. Build results go to `build/`.
 - [doc/integration.rst](doc/integration.rst): what the chip integrator provides, and the hand-off views
 - [doc/design_review.rst](doc/design_review.rst): the review's cases and what covers each
 - [runs/saturation_eco.rst](runs/saturation_eco.rst): the record of release 1.2's ECO
+- [runs/one_lane.rst](runs/one_lane.rst): the record of the one-lane derivative's first layout
 - [doc/verification.rst](doc/verification.rst): the test plan
 - [tools/README.rst](tools/README.rst): the tools, their versions and which one runs each step
