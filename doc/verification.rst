@@ -304,9 +304,19 @@ figure                      two lanes one lane limit at one lane
 ``load_end_ns``             10640.7   17174.1
 =========================== ========= ======== =================
 
-The one-lane build has been run on the RTL only. Sign-off, coverage, the
-mutants and the netlist runs use the default build, so they cover two lanes
-alone.
+The two-lane block's sign-off, coverage, mutants and netlist runs use the
+default build, so they cover two lanes alone. The one-lane derivative
+(``windermere_one_lane``) has its own sign-off configuration. Its copy of the
+bench comes from release 1.2's patched bench with one more patch
+(``eco/one_lane/tb.patch``) that sets the lane count to 1 and instantiates
+``dut`` with no parameter, while the copy's RTL has ``LANES`` = 1 as its
+default. Sign-off's ``bench``, ``coverage``, ``mutants`` and ``gatesim`` checks
+therefore run all twelve runs at one lane, on the RTL and on the derivative's
+flat netlists. On run 21 they gave the figures of the table above, 100% of
+lines and 99.7% of branches, and every drawn mutant caught (the two window
+bank gate-enable mutants by the second bench only, as at two lanes).
+``make one-lane-bench-bad`` runs the derivative's workload on its copy with
+the crossbar's sample halves swapped, which must fail.
 
 Running
 -------

@@ -29,6 +29,31 @@ was no violation to burn down. The sign-off run in the working checkout failed
 only its ``record`` check, because ``signoff.csv`` had no row for the level
 yet; the clean-checkout run with ``--record`` wrote them.
 
+Changes to shared files
+-----------------------
+
+Each change to a file that the two-lane flow or its checks read keeps the
+two-lane synthesis and both released DEFs byte for byte (``make
+saturation-stage`` on a clean checkout of bd01627 gave the sha256 of
+``release.rst`` for ``build/flow/final.def`` and the ECO's DEF), and each
+answers a report or a failing run:
+
+- ``flow/slices.tcl`` takes eight tap columns a lane instead of sixteen in
+  all. With sixteen, the derivative's tap band took x = 79.7 to 89.2 um, the
+  west half of its 24 um spine, and its tree bands the same half.
+- ``flow/check_floorplan.tcl`` takes the frozen die, core and macro count
+  from the environment. With the two-lane figures it failed on the
+  derivative's placed database (die, core, "18 macros, expected 20").
+- ``flow/floorplan.tcl`` keeps its figures unless the caller has set them, so
+  the derivative's script sets its own and sources it. The duplicate report
+  had found 49 lines of the derivative's first script repeated from it.
+- ``tests/views_check.py`` takes the die size (``--die``), since the LEF of
+  the derivative has its own SIZE.
+- ``tests/cases/equivalence_broken_gate.py`` and the equivalence make include
+  can change the first XOR2 that feeds a register. The derivative's first
+  XOR2 was still unsettled after seven minutes of the search; the register
+  case ends in NOT-EQUIVALENT after 328 s.
+
 What was read
 -------------
 

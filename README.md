@@ -324,9 +324,10 @@ from the project, at either size. The summary line names any step that
 failed. `.ci/run` first
 installs the Debian packages it calls when they are missing, and stops with a
 message when the sign-off command or one of the tools in tools/README.rst is
-absent. A fresh clone of commit 8ea4391 with an empty HOME passed it in 19.5
-minutes (38 steps, while the release run shared the machine); release 1.1's 28
-steps had taken 35.4 minutes on the machine of that time.
+absent. A fresh clone of commit 5bc55bc with an empty HOME passed it in 23.9
+minutes (54 steps: 38 of the two-lane list, which finished last, and 16 of the
+one-lane list, which took about 19 minutes beside it). Release 1.2's 38 steps
+alone had taken 19.5 minutes.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the project's
 own checks and writes the hand-off views (`make views`: GDS, LEF, Liberty at SS
