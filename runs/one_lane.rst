@@ -135,3 +135,15 @@ bench (``+idle_gates``), as at two lanes, so at a release the main bench's
 the specification's macro power. The derivative's outline is not yet in its
 locked limits, so no sign-off goal holds the die area; the floorplan check
 holds it to the fixed figures instead.
+
+All three configurations on one checkout
+----------------------------------------
+
+``make signoff`` on a clean checkout of commit 3c657c0 beside the locked files,
+into an empty build folder, took 124 minutes. It rebuilt release 1.1's routed
+DEF (``66b2391a...``), release 1.2's (``cdef872b...``) and the derivative's
+(``d1637149...``) byte for byte, and all three whole runs ended in SIGNOFF PASS
+with the record judged: ``windermere`` 30 passed, ``windermere-eco`` 31 passed
+and ``windermere_one_lane`` 30 passed. The own checks and the read-back of all
+three sets of views (15 views) passed.
+

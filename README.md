@@ -193,7 +193,10 @@ by `make one-lane-signoff SIGNOFF_FLAGS=--record` from a clean checkout of
 commit ec954ce and ended in SIGNOFF PASS, with the project's own checks passing
 on the same database; its routed DEF is byte for byte that of the working
 checkout's first pass (sha256 `d1637149a13d20e5...`). All figures below are run
-21's.
+21's. `make signoff` on a clean checkout of commit 3c657c0 then rebuilt all three
+routed DEFs byte for byte (release 1.1's, release 1.2's and run 21's) and passed
+all three whole runs with the record judged (`windermere` 30 passed,
+`windermere-eco` 31, `windermere_one_lane` 30) in 124 minutes.
 
 | target | limit | run 21 | from |
 |---|---|---|---|
