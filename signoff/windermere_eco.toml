@@ -33,8 +33,11 @@ min = 0.0079
 [[goal]]
 figure = "cells_added"
 
+# Only fillers and decaps give way to the new cells (they are not counted here); no
+# released logic or clock cell is removed.
 [[goal]]
 figure = "cells_removed"
+max = 0
 
 [[goal]]
 figure = "cells_resized"

@@ -69,3 +69,9 @@ max = 8
 [[goal]]
 figure = "bench_keystone_latency_cycles"
 max = 12
+
+# Outline fixed by the 62% starting utilization at 1.5:1 from the first synthesis at one
+# lane: die 151.362 x 224.91 um (core 147.042 x 220.59 um inside a 2.16 um margin)
+[[goal]]
+figure = "die_area_um2"
+max = 34043
