@@ -114,6 +114,12 @@ saturation-views: saturation-view
 saturation-views-check:
 	$(ECO_MAKE) views-check VIEWS_DIR=$(ECO_DIR)/views SIGNOFF_REPORT=$(ECO_REPORT) VIEWS_WORK=$(ECO_DIR)/views_check
 
+# Picture of release 1.2's routed block (the two-lane block that is signed off)
+.PHONY: saturation-image one-lane-image
+saturation-image: saturation-view
+	$(ECO_MAKE) image
+	cp $(ECO_VIEW)/final.png $(ECO_DIR)/layout.png
+
 # Integration keeps release 1.1's floorplan: the ECO's abstract must have its outline and pins
 saturation-lef: saturation-views views
 	python3 tests/lef_frame.py $(VIEWS_DIR)/windermere.lef $(ECO_DIR)/views/windermere.lef
@@ -259,6 +265,10 @@ one-lane-scan-shift: one-lane-gds
 
 one-lane-idle-ratio: one-lane-gds
 	$(OL_MAKE) idle-ratio POWER_DIR=$(OL_DIR)/idle_ratio
+
+# Picture of the derivative's routed block
+one-lane-image: one-lane-gds
+	$(OL_MAKE) image
 
 one-lane-views: one-lane-gds
 	$(OL_MAKE) views VIEWS_DIR=$(OL_VIEWS)

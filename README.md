@@ -21,8 +21,11 @@ RTL:
 
 <img src="doc/layout.png" alt="Routed layout" width="240">
 
-The picture is the routed block of run 19, release 1.1's layout (`make image`,
-scaled to 580 pixels by `flow/image_scale.py`): the four bank columns with the
+The picture is the routed block of run 20, release 1.2's layout, the two-lane
+block that is signed off (`make saturation-image`, drawn at 0.1 um a pixel and
+scaled to 800 pixels high by `flow/image_scale.py`; release 1.1's picture of
+run 19 is in commit e5277d8, and run 20 adds its 419 cells to that floorplan
+without moving a cell): the four bank columns with the
 spine between the inner two, the keystone lanes in the spine, the coefficient
 macros above the inner columns, and the spectral pass over the west columns.
 
