@@ -294,15 +294,136 @@ by under 3 ps, because their clock leaves gained new registers.
 One-lane derivative
 -------------------
 
-The derivative (level ``windermere_one_lane``) is a hard block of its own with
-the same cell name (``windermere``), ports, pin sides and pin order, clocks,
-resets and supply pattern as the two-lane block, on a die of 151.362 x
-224.910 um. Its keystone pins sit at y = 2 to 59 um on the west edge, the
-spectral pins above them, and ``clk`` at x = 88.6 um on the north edge, with the
-test ports west of it and AHB-Lite east of it. ``make one-lane-views`` writes
-its views into ``build/one_lane/views``, and ``make one-lane-views-check``
-reads them back as described above, against run 21's sign-off report and the
-derivative's die.
+The derivative (level ``windermere_one_lane``) is a hard block of its own for
+the SoC's lower-cost variant. It keeps the two-lane block's cell name
+(``windermere``), its 381 signal ports, pin sides and pin order, clocks,
+resets, scan chains, supply pattern and routing layers (signals on M1 to M7,
+supply pins on the M8 and M9 straps), so the sections above hold for it
+except where this section says otherwise. Its figures are those of run 21
+(clean checkout of commit ec954ce, routed DEF sha256 ``d1637149...``), the
+layout that release 1.3 rebuilds byte for byte.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 151.362 x 224.910 um (34,042.8 um2, against 164.646 x 244.890 um
+for the two-lane block), with the core 147.042 x 220.590 um inside a 2.16 um
+margin. The die area is a goal of the derivative's locked limits (at most
+34,043 um2), which sign-off judges on the routed block.
+
+Pin centres in um, from the derivative's LEF written by ``make
+one-lane-views`` on run 21, and the two-lane block's from release 1.2's LEF
+(run 20; equal to release 1.1's). West-edge pins give y, north-edge pins x.
+Every bus is in bit order, bit 0 first.
+
+====================  =====  ========  =====================  =====================
+pins                  edge   layers    derivative             two-lane
+====================  =====  ========  =====================  =====================
+``ks_in_*``           west   M4        23.484 to 29.916       23.484 to 29.916
+``ks_out_*``          west   M6        50.384 to 58.960       52.476 to 58.908
+``spec_in_*``         west   M4        81.084 to 87.516       113.232 to 121.808
+``spec_out_*``        west   M4        117.564 to 123.996     122.076 to 128.508
+``scan_in[7:0]``      north  M5, M7    2.076 to 2.460         2.076 to 2.460
+``scan_out[7:0]``     north  M5, M7    51.804 to 52.816       58.448 to 58.960
+``scan_en``           north  M5        83.676                 91.856
+``rst_n``             north  M5        84.924                 91.932
+``test_mode``         north  M7        84.944                 91.984
+``clk``               north  M5        88.620                 95.916
+``hresetn``           north  M5        93.756                 103.164
+``ahb_*``, ``irq``    north  M5, M7    93.008 to 109.136      100.048 to 121.808
+``hclk``              north  M7        97.744                 112.464
+====================  =====  ========  =====================  =====================
+
+The keystone stream pins stay at the south end of the west edge, as on the
+two-lane block; the spectral pins move south with the shorter die, and the
+north-edge group moves west with the narrower one. A top that holds both
+blocks needs its own channel to each.
+
+Macros
+~~~~~~
+
+18 SRAM macros against 20: the 16 window banks (``fakeram_256x64``) and two
+coefficient halves (``fakeram7_128x64``, one coefficient bank of two halves
+instead of two). Lower-left corners in um, from run 21's DEF:
+
+=====================================  ==================================  =============
+macros                                 x                                   y
+=====================================  ==================================  =============
+window banks 2, 6, 10, 14 (FN)         28.082                              2.16, 45.36, 88.56, 131.76
+window banks 0, 4, 8, 12 (FN)          59.922                              the same
+window banks 1, 5, 9, 13 (N)           100.642                             the same
+window banks 3, 7, 11, 15 (N)          132.482                             the same
+coefficient half 0 (FN), half 1 (N)    59.922, 100.642                     177.12
+=====================================  ==================================  =============
+
+The spine between the inner columns (x = 76.64 to 100.64 um) holds the one
+keystone lane, and the spectral pass lies in the west strip (x = 2.16 to
+28.08 um) and above the stack. The SRAMs are fed by M5 straps over them, as on
+the two-lane block.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+========================================  ==================  ==================
+figure                                    derivative, run 21  two-lane, run 20
+========================================  ==================  ==================
+power on the full-load window at TT       116.0 mW            148.5 mW
+idle ratio (limit 15%)                    12.92%              8.86%
+static IR drop, worse rail                1.44% (10.1 mV)     1.67%
+========================================  ==================  ==================
+
+The power figure is sign-off's estimate, with the SRAMs at the
+specification's macro power; the SRAMs take 73.7 mW of it on the derivative
+and 83.9 mW on the two-lane block. The project's own idle-ratio check puts
+the standard cells at 42.611 mW on the full-load window and 5.504 mW on the
+idle window, both at TT (``make one-lane-idle-ratio``; two-lane, ``make
+saturation-idle-ratio`` on run 20: 65.292 and 5.786 mW). The idle figure is the free clock tree and its registers, which do not
+shrink with the lanes, so the derivative's ratio is higher. The IR drop is
+static and rests on the SRAMs' typical views and the specification's macro
+power (``make one-lane-idle-ratio`` gives the idle split).
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+At one lane the block handles one sample a cycle in each pass, so a 512-bin
+chirp takes 512 ``clk`` cycles a pass (256 on the two-lane block). Sign-off's
+bench gives 7 cycles of latency through the spectral pass and 9 through the
+keystone pass (6 and 8 at two lanes). Ports, beats and registers are the same;
+each input takes at most one beat (two samples) every two cycles, as
+*Windermere-RVP interface* describes for ``LANES`` = 1, and the coefficient
+window loads lane 0's pair only, with the same addresses.
+
+Clock latency and port skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mean register arrival on run 21 is 305.7 ps (``clk``) and 106.8 ps
+(``hclk``) at SS, and 188.4 ps and 61.2 ps at FF (two-lane, run 19: 337.3,
+112.1, 203.6 and 63.6 ps). The SoC balances its tree to these. The port skew
+on ``clk`` at SS is 27.4 ps of sign-off's 35.5 ps (bank 7's enable register,
+late on purpose as on the two-lane block; two-lane 29.5 ps), and the clock
+slew at TT 31.0 ps.
+
+Views
+~~~~~
+
+Each view is built by make from the committed files, into ``build/one_lane``:
+
+==========================  ==================================  =========================================
+file                        make target                         contents
+==========================  ==================================  =========================================
+``final.gds``               ``make one-lane-gds``               layout with cell and SRAM layouts merged
+``windermere.lef``          ``make one-lane-views``             abstract
+``windermere_SS.lib``       ``make one-lane-views``             timing model at SS (own session)
+``windermere_FF.lib``       ``make one-lane-views``             timing model at FF (own session)
+``final.v``                 ``make one-lane-views``             post-route netlist
+``windermere.spef``         ``make one-lane-views``             extracted wires
+``windermere_*.sdc``        ``make one-lane-views``             functional and shift constraints
+layout picture              ``make one-lane-image``             ``doc/layout_one_lane.png``
+==========================  ==================================  =========================================
+
+``make one-lane-views`` writes the views into ``build/one_lane/views``, and
+``make one-lane-views-check`` reads them back as described above, against
+run 21's sign-off report and the derivative's die. Results on run 21:
 
 =========  ======  ============================================================
 view       result  notes

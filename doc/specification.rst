@@ -452,7 +452,10 @@ coefficient macros 11,958.1 um2, so 62% gives a core of 32,432 um2. At 1.5:1
 that is 147.04 um wide, which is 2,723 sites (147.042 um), and 1.5 times that
 is 220.56 um, rounded to 817 rows (220.590 um). With the 2.16 um margin the
 die is 151.362 x 224.910 um (34,043 um2). These figures are fixed in the
-derivative's floorplan script, which prints the derivation beside them.
+derivative's floorplan script, which prints the derivation beside them. The
+derivative's locked limits hold the die area as a sign-off goal (at most
+34,043 um2), judged on the routed block, and the floorplan check holds the
+die, core and macro count to the fixed figures.
 
 Floorplan
 ^^^^^^^^^

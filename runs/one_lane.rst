@@ -134,7 +134,9 @@ bench (``+idle_gates``), as at two lanes, so at a release the main bench's
 96.7% and 95.0% count. Power and IR drop rest on the SRAMs' typical views and
 the specification's macro power. The derivative's outline is not yet in its
 locked limits, so no sign-off goal holds the die area; the floorplan check
-holds it to the fixed figures instead.
+holds it to the fixed figures instead. (That was so at run 21; release 1.3's
+record and release runs judge the die-area goal that the locked limits now
+hold.)
 
 All three configurations on one checkout
 ----------------------------------------

@@ -15,8 +15,8 @@ RTL:
 - `windermere_one_lane`, the one-lane derivative for the SoC's lower-cost
   variant (`LANES` = 1, one sample a cycle, 512 cycles a chirp, 2 coefficient
   macros, about 59,000 cells), with release 1.2's function on an outline of its
-  own. Its first layout, run 21, is signed off (SIGNOFF PASS); its release
-  follows once its outline stands in its locked limits. See
+  own. Its layout, run 21, is signed off (SIGNOFF PASS) and is release 1.3;
+  its outline is a goal of its locked limits. See
   [One-lane derivative](#one-lane-derivative).
 
 <img src="doc/layout.png" alt="Routed layout" width="240">
@@ -93,7 +93,7 @@ release 1.1's, and integration keeps its floorplan
 | target of release 1.2 | limit | run 20 | met |
 |---|---|---|---|
 | released cells moved (sign-off `cells_moved`) | 0 | 0 | yes |
-| released cells removed (sign-off `cells_removed`) | fillers and decaps only | 0 (521 fillers and decaps gave way, not counted) | yes |
+| released cells removed (sign-off `cells_removed`, at most 0) | fillers and decaps only | 0 (521 fillers and decaps gave way, not counted) | yes |
 | setup at SS (sign-off) | at least +9.5 ps | +16.4 ps | yes |
 | hold at FF (sign-off) | at least +7.9 ps | +9.0 ps | yes |
 | SLVT share | at most 12% | 7.5% (`make saturation-checks`) | yes |
@@ -215,7 +215,8 @@ all three whole runs with the record judged (`windermere` 30 passed,
 | scan shift through all 8 chains | pass | pass (7 clk chains of 1,440 to 1,441 flops, hclk 696) | own check |
 | no unknown control output after reset | pass | pass (`make one-lane-four-state`) | own check |
 | cells | about 50,000, ceiling 100,000 | 50,006 synthesized with the macros (49,886 as sign-off counts), 59,220 placed | synthesis, sign-off |
-| outline | 62% at 1.5:1 | die 151.362 x 224.910 um (34,043 um2); 64.8% routed | floorplan, sign-off |
+| die area | at most 34,043 um2 (fixed outline, locked limits) | 34,042.8 um2 (151.362 x 224.910 um) | sign-off goal |
+| utilization | 62% at the floorplan | 64.8% routed | sign-off |
 | port skew at port registers | at most 35.5 ps | 27.4 ps | sign-off |
 | DRC, LVS, router violations | clean | clean, clean, 0 | sign-off |
 | coverage (lines, branches) | at least 90% | 100%, 99.7% | sign-off |
@@ -229,9 +230,6 @@ one-lane-views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in
 
 What is open at one lane:
 
-- The outline is not yet in `windermere_one_lane.limits.toml`, so no sign-off
-  goal holds the die area; the floorplan check holds the layout to the fixed
-  figures. The derivative's release waits for it.
 - The idle ratio of 12.92% has 2.1 points to the limit, against 6 at two lanes:
   the free clock tree and its 1,684 registers do not shrink with the lanes,
   while full load does (42.6 mW against 65.3 mW).
