@@ -119,3 +119,46 @@ LEF frame equal to release 1.1's), and both ``views-check`` runs passed all five
 views. At a release the second bench does not count, so the mutants figures
 that bind are the main bench's: 96.7% and 95.0%.
 
+
+Release 1.3: the record run (commit 73b7157)
+--------------------------------------------
+
+Release 1.3 releases the one-lane derivative (run 21's layout) beside release
+1.2 of the two-lane block, which stays as it is. Commit 73b7157 copied the
+derivative's locked limits, which now hold its die area as a goal (at most
+34,043 um2), and bounded release 1.2's removed cells at 0 in its
+configuration.
+
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 73b7157,
+beside the locked files, into an empty build folder, built all three layouts,
+ran the project's own checks on each, wrote and read back all three sets of
+views and ran the three whole sign-off runs. It took 112 minutes (1:52:18 wall
+clock) and passed all three::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 264 s
+    SIGNOFF PASS windermere: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    PASS  frozen       5 of 5 items passed, 175 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 313 s
+    SIGNOFF PASS windermere-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 380 s
+    SIGNOFF PASS windermere_one_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The goals now judged include the derivative's die area (``34043 (at most
+34043)``; 34,042.8 um2) and release 1.2's removed cells (``0 (at most 0)``).
+The three routed DEFs have the sha256 recorded before::
+
+    66b2391a272000c7e9ba0f2095a61256b7f0ffd00245b67ea8b87b51e2954e1e  build/flow/final.def
+    cdef872b459c68d540abd3a31e80a5950ef9728bc31ccd68ce94bfce9a516e7c  build/saturation/layout/saturation.def
+    d1637149a13d20e5a4be1839e30a07a64e0d77899f79068ed47d957c5c72550e  build/one_lane/flow/final.def
+
+Every figure that ``signoff.csv`` records came out equal to its row, so the
+record run left the file unchanged (``git diff`` empty after the run): the
+rows of all three configurations already hold the figures of the goals that
+they judge. The own checks gave the results of runs 19, 20 and 21 (idle
+ratio 8.83%, 8.86% and 12.92%; SLVT 7.5%, 7.5% and 5.2%; slices 3,412 in 94
+columns twice and 2,218 in 55, none moved; scan shift SCAN PASS and the
+four-state run BENCH PASS on each), and the read-back passed all five views
+of each of the three sets.
