@@ -162,3 +162,60 @@ ratio 8.83%, 8.86% and 12.92%; SLVT 7.5%, 7.5% and 5.2%; slices 3,412 in 94
 columns twice and 2,218 in 55, none moved; scan shift SCAN PASS and the
 four-state run BENCH PASS on each), and the read-back passed all five views
 of each of the three sets.
+
+Release 1.3 (commit d28f13f)
+----------------------------
+
+The release run was ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone
+of commit d28f13f beside the locked files (limits and testbench), into an
+empty build folder. It built release 1.1's layout, the saturation ECO on it
+(release 1.2) and the one-lane derivative, ran the project's own checks on all
+three databases, wrote the three sets of views, ran the three whole sign-off
+runs with the release bars and read every view back. It took 138 minutes
+(2:18:17 wall clock; CI of the same commit shared the machine for 28 of them)
+and passed all three::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 345 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS windermere: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       5 of 5 items passed, 253 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 466 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS windermere-eco: 31 passed; not applicable: antenna, rebuilt, levels
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 323 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS windermere_one_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The three routed DEFs have the recorded sha256 (``66b2391a...`` release 1.1,
+``cdef872b...`` release 1.2, ``d1637149...`` the derivative), and the record
+check found every main figure of each configuration within 2% of
+``signoff.csv``. The derivative's goals include its die area, 34,042.8 um2
+against at most 34,043 um2, and release 1.2's its removed cells, 0 against at
+most 0.
+
+======================= ============= =============== ====================
+figure                  windermere    windermere-eco  windermere_one_lane
+======================= ============= =============== ====================
+setup at SS             +17.8 ps      +16.4 ps        +18.5 ps
+hold at FF              +9.7 ps       +9.0 ps         +10.0 ps
+power, full load at TT  148.3 mW      148.5 mW        116.0 mW
+IR drop, worse rail     1.66%         1.67%           1.44%
+port skew (clk, SS)     29.6 ps       29.5 ps         27.4 ps
+die area                40,320.2 um2  40,320.2 um2    34,042.8 um2
+mutants, main bench     96.7%, 95.0%  96.7%, 95.0%    96.7%, 95.0%
+======================= ============= =============== ====================
+
+At a release the second bench does not count: the main bench alone caught 29
+of 30 and 19 of 20 mutants in each configuration (bars 85% and 70%); the one
+survivor of each draw is a window bank's gate enable held at 1, which only the
+second bench sees. The own checks gave the results of the record run (idle
+ratio 8.83%, 8.86% and 12.92%; SLVT 7.5%, 7.5% and 5.2%; slices none moved;
+scan shift SCAN PASS and four-state BENCH PASS on each), and the read-back
+passed all five views of each of the three sets (15 views). ``signoff/pending``
+is empty.

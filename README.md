@@ -11,12 +11,12 @@ RTL:
 
 - `windermere`, the two-lane block (`LANES` = 2, two samples a cycle in each
   pass, 4 coefficient macros, about 83,000 cells). Releases 1.0 to 1.2 are its
-  layouts; release 1.2 is signed off.
+  layouts; release 1.2 (run 20) is its signed-off layout.
 - `windermere_one_lane`, the one-lane derivative for the SoC's lower-cost
   variant (`LANES` = 1, one sample a cycle, 512 cycles a chirp, 2 coefficient
   macros, about 59,000 cells), with release 1.2's function on an outline of its
-  own. Its layout, run 21, is signed off (SIGNOFF PASS) and is release 1.3;
-  its outline is a goal of its locked limits. See
+  own. Release 1.3 (commit d28f13f) is its layout, run 21, signed off under
+  its locked limits, which hold its outline as a goal. See
   [One-lane derivative](#one-lane-derivative).
 
 <img src="doc/layout.png" alt="Routed layout" width="240">
@@ -55,7 +55,27 @@ release run, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
 routed DEFs byte for byte and ended in SIGNOFF PASS for both configurations
 (`windermere` 30 passed, `windermere-eco` 31 passed, lock, goals, faults and
 record judged), with the project's own checks and the read-back of both sets of
-views passing; it is recorded in [runs/release.rst](runs/release.rst). Nothing stands in the pending list.
+views passing; it is recorded in [runs/release.rst](runs/release.rst).
+
+**Release 1.3 is commit d28f13f**: the one-lane derivative's layout (run 21)
+under its locked limits, which now hold its outline as a goal, beside release
+1.2, which stays the two-lane block's release. Release 1.2's configuration now
+also bounds removed cells at 0, as its targets table states. `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 73b7157 (the copied lock
+and that bound) passed all three configurations and left `runs/signoff.csv`
+unchanged, since every recorded figure came out equal. The release run, `make
+signoff SIGNOFF_FLAGS=--release` on a clean checkout of d28f13f beside the
+locked files, into an empty build folder, took 138 minutes and ended in
+SIGNOFF PASS for `windermere` (30 passed), `windermere-eco` (31 passed) and
+`windermere_one_lane` (30 passed), with lock, goals, faults and record judged
+and the main bench alone meeting the mutant bars at each size (96.7% and
+95.0%). It judged the derivative's die area (34,042.8 of at most 34,043 um2)
+and release 1.2's removed cells (0 of at most 0), rebuilt all three routed
+DEFs with their recorded sha256 (release 1.1 `66b2391a...`, release 1.2
+`cdef872b...`, the derivative `d1637149...`), and passed the project's own
+checks and the read-back of all three sets of views. The figures of the
+derivative's table below are that run's, equal to run 21's. Commits after
+d28f13f change only documents. Nothing stands in the pending list.
 
 ## Releases
 
@@ -64,11 +84,16 @@ hold at FF, power on the full-load window at TT with the SRAMs) and the
 project's own checks' (SLVT share, standard-cell area as sign-off counts it,
 standard-cell power at TT, idle ratio) on the release's routed database.
 
-| release | commit | layout | setup | hold | SLVT | cell area | std-cell power | idle ratio |
-|---|---|---|---|---|---|---|---|---|
-| 1.0 | 77b219c | run 14 | +9.5 ps | +7.9 ps | 19.0% | 12,385 um2 | 66.535 mW | 8.27% |
-| 1.1 | e5277d8 | run 19 | +17.8 ps | +9.7 ps | 7.5% | 12,209 um2 | 65.112 mW | 8.83% |
-| 1.2 | 8ea4391 | run 20 (ECO on run 19, base e5277d8) | +16.4 ps | +9.0 ps | 7.5% | 12,254 um2 | 65.292 mW | 8.86% |
+| release | commit | block | layout | setup | hold | SLVT | cell area | std-cell power | idle ratio |
+|---|---|---|---|---|---|---|---|---|---|
+| 1.0 | 77b219c | `windermere` (two lanes) | run 14 | +9.5 ps | +7.9 ps | 19.0% | 12,385 um2 | 66.535 mW | 8.27% |
+| 1.1 | e5277d8 | `windermere` (two lanes) | run 19 | +17.8 ps | +9.7 ps | 7.5% | 12,209 um2 | 65.112 mW | 8.83% |
+| 1.2 | 8ea4391 | `windermere` (two lanes), configuration `windermere-eco` | run 20 (ECO on run 19, base e5277d8) | +16.4 ps | +9.0 ps | 7.5% | 12,254 um2 | 65.292 mW | 8.86% |
+| 1.3 | d28f13f | `windermere_one_lane` (one lane) | run 21 | +18.5 ps | +10.0 ps | 5.2% | 8,869 um2 | 42.611 mW | 12.92% |
+
+Release 1.2 stays the two-lane block's release; release 1.3 adds the
+derivative beside it and changes no two-lane layout (its release run rebuilt
+release 1.1's and release 1.2's routed DEFs byte for byte).
 
 Release 1.0's commit still builds its own layout: `make route` on a clean
 checkout of 77b219c gave a routed DEF byte for byte that of run 14 (checked
@@ -199,7 +224,8 @@ checkout's first pass (sha256 `d1637149a13d20e5...`). All figures below are run
 21's. `make signoff` on a clean checkout of commit 3c657c0 then rebuilt all three
 routed DEFs byte for byte (release 1.1's, release 1.2's and run 21's) and passed
 all three whole runs with the record judged (`windermere` 30 passed,
-`windermere-eco` 31, `windermere_one_lane` 30) in 124 minutes.
+`windermere-eco` 31, `windermere_one_lane` 30) in 124 minutes. The release run of release 1.3 (commit d28f13f)
+rebuilt the same DEF and gave the same figures, with the die area judged.
 
 | target | limit | run 21 | from |
 |---|---|---|---|
@@ -224,9 +250,14 @@ all three whole runs with the record judged (`windermere` 30 passed,
 
 What is closed: the derivative's plan and review, its source, bench, coverage
 and mutants in sign-off, synthesis and the outline, the layout and the first
-whole sign-off with its own checks, and its hand-off views (`make
+whole sign-off with its own checks, its hand-off views (`make
 one-lane-views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in
-`build/one_lane/views`), read back by `make one-lane-views-check`.
+`build/one_lane/views`), read back by `make one-lane-views-check`, and its
+release: release 1.3 (commit d28f13f), with the die area judged as a goal of
+the locked limits (34,042.8 of at most 34,043 um2). The integrator's notes
+for the derivative (outline and pins beside the two-lane block's, macros,
+power, latency, clock arrival and views) are in
+[doc/integration.rst](doc/integration.rst), section One-lane derivative.
 
 What is open at one lane:
 
@@ -237,6 +268,20 @@ What is open at one lane:
   the second bench, which does not count at a release; the IR drop is static
   on the SRAMs' typical views; the views' hold figures are read against
   sign-off's mean arrival.
+
+## Status at each size
+
+- Two lanes (`windermere`): release 1.2 (commit 8ea4391, run 20) is the
+  signed-off layout. The figures of its tables are run 20's, from the record
+  run on commit 90ff6ec; the release runs of 8ea4391 and of release 1.3
+  (d28f13f) rebuilt its routed DEF byte for byte and gave the same figures.
+  Open: the items below.
+- One lane (`windermere_one_lane`): release 1.3 (commit d28f13f, run 21) is
+  the signed-off layout. The figures of its table are run 21's, from the
+  clean checkout of commit ec954ce; the record run on 73b7157 and the release
+  run of d28f13f rebuilt its routed DEF byte for byte and gave the same
+  figures. Open: the list under One-lane derivative, and the items below that
+  name both sizes.
 
 ## Open items
 
@@ -328,10 +373,12 @@ from the project, at either size. The summary line names any step that
 failed. `.ci/run` first
 installs the Debian packages it calls when they are missing, and stops with a
 message when the sign-off command or one of the tools in tools/README.rst is
-absent. A fresh clone of commit 5bc55bc with an empty HOME passed it in 23.9
-minutes (54 steps: 38 of the two-lane list, which finished last, and 16 of the
-one-lane list, which took about 19 minutes beside it). Release 1.2's 38 steps
-alone had taken 19.5 minutes.
+absent. A fresh clone of commit d28f13f (release 1.3) with an empty HOME
+passed it in 27.8 minutes (54 steps, 0 failed), while the release run of the
+same commit shared the machine; on an otherwise idle machine a fresh clone of
+commit 5bc55bc had passed the same 54 steps in 23.9 minutes (38 of the
+two-lane list, which finished last, and 16 of the one-lane list, about 19
+minutes beside it).
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the project's
 own checks and writes the hand-off views (`make views`: GDS, LEF, Liberty at SS
@@ -354,5 +401,6 @@ or `--release` to all three whole runs. Build results go to `build/`.
 - [doc/design_review.rst](doc/design_review.rst): the review's cases and what covers each
 - [runs/saturation_eco.rst](runs/saturation_eco.rst): the record of release 1.2's ECO
 - [runs/one_lane.rst](runs/one_lane.rst): the record of the one-lane derivative's first layout
+- [runs/release.rst](runs/release.rst): the record and release runs of every release, with the routed DEFs' sha256
 - [doc/verification.rst](doc/verification.rst): the test plan
 - [tools/README.rst](tools/README.rst): the tools, their versions and which one runs each step
