@@ -5,7 +5,10 @@ POWER_DIR := $(ROOT_DIR)/build/idle_ratio
 POWER_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 POWER_SEED ?= 1
 POWER_SIM_THREADS ?= 2
-POWER_RUN := --top windermere_tb --seed $(POWER_SEED) --timescale 1ns/1ps +test=workload +period_ns=0.709
+# The core period of the bench runs (the speed grade gives its own)
+POWER_PERIOD_NS ?= 0.709
+POWER_SDC ?= $(ROOT_DIR)/constraints/windermere_func.sdc
+POWER_RUN := --top windermere_tb --seed $(POWER_SEED) --timescale 1ns/1ps +test=workload +period_ns=$(POWER_PERIOD_NS)
 POWER_BENCH := $(shell test -f $(DESIGN_JSON) && python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
 POWER_MACROS := rtl/macro_models/fakeram_256x64.sv rtl/macro_models/fakeram7_128x64.sv
 
@@ -53,7 +56,7 @@ $(POWER_DIR)/gate/%.saif: $(POWER_DIR)/rtl/workload.log $(POWER_DIR)/gate/files.
 	tail -1 $(POWER_DIR)/gate/$*.time
 
 # Power of one window on the routed database
-$(POWER_DIR)/%.rpt: $(POWER_DIR)/gate/%.saif $(ROOT_DIR)/flow/power.tcl $(ROOT_DIR)/constraints/windermere_func.sdc $(BUILD_DIR)/eco.spef
+$(POWER_DIR)/%.rpt: $(POWER_DIR)/gate/%.saif $(ROOT_DIR)/flow/power.tcl $(POWER_SDC) $(BUILD_DIR)/eco.spef
 	@test -f $(BUILD_DIR)/eco.odb || { echo "no routed database $(BUILD_DIR)/eco.odb"; exit 1; }
 	cd $(ROOT_DIR) && POWER_ACTIVITY=$< POWER_REPORT=$@ /usr/bin/time -f "$* power: %e s, %M kB" -o $(POWER_DIR)/$*.time \
 	    $(LAYOUT) $(LAYOUT_FLAGS) -log $(POWER_DIR)/$*.log $(ROOT_DIR)/flow/power.tcl > /dev/null \

@@ -57,7 +57,12 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
-read_sdc -read_dir /opt/signoff $root/constraints/windermere_func.sdc
+# The functional constraints, or those named by SYNTH_SDC (the speed grade's)
+set sdc_file $root/constraints/windermere_func.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+    set sdc_file $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages
 

@@ -109,6 +109,7 @@ check-scan-bad: $(BUILD_DIR)/scan_stitch.odb
 # Hand-off views: GDS, abstract LEF, Liberty at SS and FF (one session a corner), the
 # post-route netlist, SPEF and the constraints
 VIEWS_DIR := $(ROOT_DIR)/build/views
+VIEWS_SDC ?= $(ROOT_DIR)/constraints/windermere_func.sdc $(ROOT_DIR)/constraints/windermere_shift.sdc
 .PHONY: views
 views: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/final.gds $(FLOW)/views.tcl
 	mkdir -p $(VIEWS_DIR)
@@ -117,5 +118,5 @@ views: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/final.gds $(FLOW)/views.tcl
 	done
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(VIEWS_DIR)/
 	cp $(BUILD_DIR)/eco.spef $(VIEWS_DIR)/windermere.spef
-	cp $(ROOT_DIR)/constraints/windermere_func.sdc $(ROOT_DIR)/constraints/windermere_shift.sdc $(VIEWS_DIR)/
+	cp $(VIEWS_SDC) $(VIEWS_DIR)/
 	ls -l $(VIEWS_DIR)
