@@ -8,6 +8,7 @@ include tools/scan_shift.mk
 include tools/power.mk
 include tools/functional_eco.mk
 include tools/one_lane.mk
+include tools/grade.mk
 
 CONFIG := signoff/windermere.toml
 SIGNOFF ?= signoff
@@ -319,3 +320,101 @@ one-lane-flow-results-bad: one-lane-route
 	grep -q "^worst slack max -4.2$$" $(OL_FLOW)/bad_results.log
 	if python3 tests/flow_results.py $(OL_FLOW)/bad_results.log $(OL_FLOW)/route.drc.rpt signoff/pending > $(OL_FLOW)/bad_results.out; then echo "flow results passed a setup miss"; exit 1; fi
 	grep "^FAIL flow_setup" $(OL_FLOW)/bad_results.out
+
+# Speed grade at 1.6 GHz (tools/grade.mk builds its copy and layout)
+GR_SIGNOFF := $(SIGNOFF_OUT)/windermere_1600
+.PHONY: grade-bench grade-mutants grade-coverage
+
+grade-bench: grade-source
+	$(SIGNOFF) run $(GR_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/grade_bench -j $(SIGNOFF_CORES)
+
+grade-mutants: grade-source
+	$(SIGNOFF) run $(GR_CONFIG) --only mutants --out $(SIGNOFF_OUT)/grade_mutants -j $(SIGNOFF_CORES)
+
+grade-coverage: grade-source
+	$(SIGNOFF) run $(GR_CONFIG) --only coverage --out $(SIGNOFF_OUT)/grade_coverage -j $(SIGNOFF_CORES)
+
+# The grade's own checks run the two-lane targets on its files, at its period and with its
+# constraints. Its built layout files count as old there, so that those targets never remake
+# them with the two-lane settings.
+GR_BUILT := floorplan macros pins pdn taps scan_swap slices place scan_stitch cts route eco
+GR_KEEP := $(foreach stage,$(GR_BUILT),-o $(GR_FLOW)/$(stage).odb) -o $(GR_NETLIST) \
+	$(foreach file,final.def final.v final.gds eco.spef place.def,-o $(GR_FLOW)/$(file))
+GR_MAKE = $(MAKE) --no-print-directory $(GR_KEEP) BUILD_DIR=$(GR_FLOW) NETLIST=$(GR_NETLIST) \
+	DESIGN_JSON=$(GR_DESIGN) DESIGN_FILES="$(GR_FILES)" SDC_FILE=$(GR_SDC) SHIFT_SDC_FILE=$(GR_SHIFT_SDC) \
+	POWER_PERIOD_NS=$(GR_PERIOD_NS) POWER_SDC=$(GR_SDC) VIEWS_SDC="$(GR_SDC) $(GR_SHIFT_SDC)"
+GR_VIEWS := $(GR_DIR)/views
+.PHONY: grade-checks grade-checks-placed grade-vt-share grade-flow-results grade-scan-shift \
+	grade-idle-ratio grade-views grade-views-check grade-early grade-own-checks grade-signoff grade-image
+
+grade-checks-placed: grade-scan_stitch grade-source
+	$(GR_MAKE) checks
+
+grade-checks: grade-gds
+	$(GR_MAKE) checks CHECK_STAGE=eco
+
+grade-vt-share: grade-gds
+	$(GR_MAKE) vt-share
+
+grade-flow-results: grade-gds
+	$(GR_MAKE) flow-results
+
+grade-scan-shift: grade-gds
+	$(GR_MAKE) scan-shift SCAN_DIR=$(GR_DIR)/scan_shift
+
+grade-idle-ratio: grade-gds
+	$(GR_MAKE) idle-ratio POWER_DIR=$(GR_DIR)/idle_ratio
+
+# Picture of the grade's routed block
+grade-image: grade-gds
+	$(GR_MAKE) image
+
+grade-views: grade-gds
+	$(GR_MAKE) views VIEWS_DIR=$(GR_VIEWS)
+
+grade-views-check:
+	mkdir -p $(GR_DIR)/views_check
+	VIEWS_TIMER="$(LAYOUT) $(LAYOUT_FLAGS)" python3 tests/views_check.py $(GR_VIEWS) $(GR_FLOW) $(GR_SIGNOFF)/report.json \
+	    --work $(GR_DIR)/views_check --period 625
+
+# Constraints and taps on the placed grade
+grade-early: grade-place grade-source
+	$(SIGNOFF) run $(GR_CONFIG) --early $(GR_FLOW)/place.def --out $(SIGNOFF_OUT)/grade_early -j $(SIGNOFF_CORES)
+
+grade-own-checks: grade-checks-placed grade-checks grade-vt-share grade-flow-results grade-four-state grade-scan-shift grade-idle-ratio grade-views
+
+# Whole sign-off of the grade with its own checks on the same database
+grade-signoff: grade-own-checks
+	$(SIGNOFF) run $(GR_CONFIG) --out $(GR_SIGNOFF) -j 4 $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory grade-views-check
+
+# The grade's floorplan and scan checks must reject a stream pin moved south, an outline
+# one row taller than the two-lane block's, and two flops that trade chains
+.PHONY: grade-check-floorplan-bad grade-check-outline-bad grade-check-scan-bad
+GR_CHECK = BUILD_DIR=$(GR_FLOW) SDC_FILE=$(GR_SDC) SHIFT_SDC_FILE=$(GR_SHIFT_SDC) $(LAYOUT) $(LAYOUT_FLAGS)
+
+grade-check-floorplan-bad: grade-place
+	python3 tests/move_pin.py $(GR_FLOW)/place.def $(GR_FLOW)/bad_pin.def 'ks_in_tdata[5]'
+	if CHECK_INPUT=$(GR_FLOW)/bad_pin.def $(GR_CHECK) flow/check_floorplan.tcl > $(GR_FLOW)/bad_pin.log 2>&1; then echo "floorplan check passed a bad input"; exit 1; fi
+	grep "FAIL" $(GR_FLOW)/bad_pin.log
+	grep -q "FAIL ks_in_tdata.5. is on the" $(GR_FLOW)/bad_pin.log
+
+grade-check-outline-bad: grade-place
+	python3 tests/taller_outline.py $(GR_FLOW)/place.def $(GR_FLOW)/bad_outline.def
+	if CHECK_INPUT=$(GR_FLOW)/bad_outline.def $(GR_CHECK) flow/check_floorplan.tcl > $(GR_FLOW)/bad_outline.log 2>&1; then echo "floorplan check passed a taller outline"; exit 1; fi
+	grep "FAIL" $(GR_FLOW)/bad_outline.log
+	grep -q "FAIL die is (0.0 0.0 164.646 245.16), frozen at" $(GR_FLOW)/bad_outline.log
+
+grade-check-scan-bad: grade-scan_stitch
+	$(GR_CHECK) flow/scan_break.tcl > $(GR_FLOW)/bad_scan.log 2>&1
+	if CHECK_INPUT=$(GR_FLOW)/bad_scan.def $(GR_CHECK) flow/check_floorplan.tcl >> $(GR_FLOW)/bad_scan.log 2>&1; then echo "scan check passed a bad input"; exit 1; fi
+	grep -q "FAIL chain 0: .* is clocked by 'hclk'" $(GR_FLOW)/bad_scan.log
+	grep -c "^FAIL" $(GR_FLOW)/bad_scan.log
+
+# The grade's flow results must fail on its own log with a setup miss written in
+.PHONY: grade-flow-results-bad
+grade-flow-results-bad: grade-route
+	sed 's/^worst slack max .*/worst slack max -4.2/' $(GR_FLOW)/eco.log > $(GR_FLOW)/bad_results.log
+	grep -q "^worst slack max -4.2$$" $(GR_FLOW)/bad_results.log
+	if python3 tests/flow_results.py $(GR_FLOW)/bad_results.log $(GR_FLOW)/route.drc.rpt signoff/pending > $(GR_FLOW)/bad_results.out; then echo "flow results passed a setup miss"; exit 1; fi
+	grep "^FAIL flow_setup" $(GR_FLOW)/bad_results.out

@@ -40,7 +40,7 @@ foreach {corner tag} {tt TT ss SS} {
     read_liberty -corner $corner $nldm/fakeram7_128x64.lib
 }
 set ::clock_tree_built 1
-read_sdc $root_dir/constraints/windermere_func.sdc
+read_sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$root_dir/constraints/windermere_func.sdc"}]
 foreach corner {tt ss} {
     read_spef -corner $corner $build_dir/eco.spef
 }

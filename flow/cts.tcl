@@ -162,11 +162,11 @@ puts "cts: ks_in_tvalid to the enable registers after repair: $port_slack ps"
 if {$port_slack ne "" && $port_slack < 15 && [info exists ::env(PORT_REPAIR_HOOK)] && $::env(PORT_REPAIR_HOOK) ne ""} {
     set ends [get_pins [lmap inst $enable_registers {string cat [$inst getName] /D}]]
     set fanin {}
-    foreach cell [all_fanin -to $ends -flat -only_cells] {
+    foreach cell [get_fanin -to $ends -flat -only_cells] {
         dict set fanin [get_full_name $cell] 1
     }
     set between {}
-    foreach cell [all_fanout -from [get_ports ks_in_tvalid] -flat -only_cells] {
+    foreach cell [get_fanout -from [get_ports ks_in_tvalid] -flat -only_cells] {
         if {[dict exists $fanin [get_full_name $cell]]} {
             dict set between [get_full_name $cell] 1
         }

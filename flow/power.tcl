@@ -18,7 +18,7 @@ read_liberty $nldm/fakeram7_128x64.lib
 
 # The constraints propagate the clocks once this is set.
 set ::clock_tree_built 1
-read_sdc $root_dir/constraints/windermere_func.sdc
+read_sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$root_dir/constraints/windermere_func.sdc"}]
 read_spef $build_dir/eco.spef
 set block [ord::get_db_block]
 

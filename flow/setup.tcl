@@ -5,6 +5,7 @@ set root_dir [file dirname $flow_dir]
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$root_dir/build/flow"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$root_dir/constraints/windermere_func.sdc"}]
+set shift_sdc_file [expr {[info exists ::env(SHIFT_SDC_FILE)] ? $::env(SHIFT_SDC_FILE) : "$root_dir/constraints/windermere_shift.sdc"}]
 
 set_thread_count 6
 
@@ -44,7 +45,7 @@ proc read_corner_libraries {} {
 
 # Shift mode beside the functional one, in scenes of its own at both corners
 proc read_shift_mode {} {
-    read_sdc -mode shift $::root_dir/constraints/windermere_shift.sdc
+    read_sdc -mode shift $::shift_sdc_file
     foreach corner {slow fast} {
         define_scene shift_$corner -mode shift -liberty $::corner_libraries($corner)
         lappend ::scenes shift_$corner

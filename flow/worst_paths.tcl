@@ -30,7 +30,7 @@ read_liberty $nldm/fakeram7_128x64.lib
 # pick it from the arrivals on the wires read by then.
 read_spef $spef_file
 set ::clock_tree_built 1
-read_sdc $root_dir/constraints/windermere_func.sdc
+read_sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$root_dir/constraints/windermere_func.sdc"}]
 
 # Timer settings of the layout tool where its defaults differ from the sign-off timer's
 if {[info exists ::env(TIMING_HOOK)]} {

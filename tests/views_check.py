@@ -259,7 +259,7 @@ def write_top(pins, path):
 
 def write_constraints(path):
     lines = [
-        "create_clock -name clk -period 709 [get_ports clk]",
+        f"create_clock -name clk -period {GROUPS['stream in'][3]} [get_ports clk]",
         "create_clock -name hclk -period 2500 [get_ports hclk]",
         "set_propagated_clock [all_clocks]",
         "set_clock_groups -asynchronous -group clk -group hclk",
@@ -430,10 +430,15 @@ def main():
     parser.add_argument("--only", default="lef,gds,netlist,liberty")
     parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="frozen die size in um, for the one-lane derivative")
+    parser.add_argument("--period", type=int, default=709,
+                        help="core clock period in ps (625 for the 1.6 GHz grade)")
     arguments = parser.parse_args()
     if arguments.die:
         global DIE
         DIE = tuple(arguments.die)
+    for group in ("stream in", "stream out"):
+        direction, patterns, clock, period, budget, load = GROUPS[group]
+        GROUPS[group] = (direction, patterns, clock, arguments.period, budget, load)
     selected = arguments.only.split(",")
     # Ports without arcs in the model are judged by their loads in the netlist.
     if "liberty" in selected and "netlist" not in selected:
