@@ -35,6 +35,7 @@ $(GR_DESIGN): $(GR_PATCHES) $(DESIGN_JSON) $(DESIGN_FILES) $(wildcard $(ROOT_DIR
 	    d["files"] = [p + "/" + f for f in d["files"]]; d["bench"]["files"] = [p + "/" + f for f in d["bench"]["files"]]; \
 	    d["model"] = p + "/" + d["model"]; \
 	    [c.update(period_ns=float(sys.argv[4]), target_ns=float(sys.argv[4])) for c in d["clocks"] if c["port"] == "clk"]; \
+	    d["flow"]["sdc"] = ["constraints/windermere_1600_func.sdc"]; \
 	    json.dump(d, open(sys.argv[3], "w"), indent=2)' \
 	    $(GR_SRC)/design.json build/grade/src $@ $(GR_PERIOD_NS)
 	grep -q "parameter int LANES = 2$$" $(GR_SRC)/rtl/windermere.sv
@@ -54,7 +55,8 @@ grade-synth: $(GR_NETLIST)
 # the place of the two-lane one of its name.
 GR_STAGES := floorplan macros pins pdn taps scan_swap slices place scan_stitch cts route eco
 gr_script = $(if $(wildcard $(FLOW)/grade/$(1).tcl),$(FLOW)/grade/$(1).tcl,$(FLOW)/$(1).tcl)
-GR_STAGE_ENV = BUILD_DIR=$(GR_FLOW) NETLIST=$(GR_NETLIST) SDC_FILE=$(GR_SDC) SHIFT_SDC_FILE=$(GR_SHIFT_SDC)
+GR_STAGE_ENV = BUILD_DIR=$(GR_FLOW) NETLIST=$(GR_NETLIST) SDC_FILE=$(GR_SDC) SHIFT_SDC_FILE=$(GR_SHIFT_SDC) BANK_ENABLE_DELAY=0 \
+	PORT_HOLD_MARGIN=20
 
 $(GR_FLOW)/floorplan.odb: $(GR_NETLIST) $(call gr_script,floorplan) $(FLOW)/setup.tcl $(GR_SDC) $(GR_SHIFT_SDC)
 $(GR_FLOW)/macros.odb: $(GR_FLOW)/floorplan.odb $(call gr_script,macros) $(FLOW)/names.tcl

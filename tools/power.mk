@@ -38,12 +38,15 @@ $(POWER_DIR)/gate/files.f: $(BUILD_DIR)/final.v $(POWER_MACROS) $(POWER_BENCH)
 # Netlist run up to the end of one window, counting toggles from its start
 # The simulator ends such a run with exit status 1, so the status file must show a
 # time-out within a nanosecond before the window's end instead (it names the last
-# time step that ran).
+# time step that ran). The bench prints the window's end rounded to 0.1 ns, and prints
+# its figures at that very time, so the run goes 50 ps past the printed end: at 625 ps
+# the idle window ended at 13,010.9375 ns, printed as 13,010.9, and a run cut there
+# never reached the figures.
 .PRECIOUS: $(POWER_DIR)/gate/%.saif
 $(POWER_DIR)/gate/%.saif: $(POWER_DIR)/rtl/workload.log $(POWER_DIR)/gate/files.f
 	rm -f $@ $(POWER_DIR)/gate/$*.status
 	start=$$(awk '$$1 == "FIGURE" && $$2 == "$*_start_ns" {printf "%.0f", $$3 * 1000}' $<); \
-	end=$$(awk '$$1 == "FIGURE" && $$2 == "$*_end_ns" {printf "%.0f", $$3 * 1000}' $<); \
+	end=$$(awk '$$1 == "FIGURE" && $$2 == "$*_end_ns" {printf "%.0f", $$3 * 1000 + 50}' $<); \
 	test -n "$$start" && test -n "$$end" || { echo "no $* window in $<"; exit 1; }; \
 	cd $(ROOT_DIR) && /usr/bin/time -f "$* run: %e s, %M kB" -o $(POWER_DIR)/gate/$*.time $(POPPY) sim -f $(POWER_DIR)/gate/files.f $(POWER_RUN) \
 	    --threads $(POWER_SIM_THREADS) -nospecify -timeout $$end \
