@@ -848,3 +848,213 @@ equal to the synthesis of the patched RTL and to the patched RTL, and runs the
 patched bench. Its own targets are no moved cell, worst setup at SS of at
 least +9.5 ps and worst hold at FF of at least +7.9 ps (release 1.0's), SLVT at
 most 12% and the idle ratio within the specification's 15%.
+
+Speed grade at 1.6 GHz
+----------------------
+
+The radar SoC's premium variant runs the datapath clock at 1.6 GHz (625 ps at
+SS, 0.63 V, 100 C), and takes Windermere-RVP as a drop-in part. The grade is
+the two-lane block with release 1.2's function (saturation events), laid out
+anew at the shorter period with the two-lane block's outline, pins and pin
+order, macro places, supply pattern and routing layers, so that the SoC's
+floorplan does not change. Everything else in the requirements stands: hclk at
+2.5 ns, scan shift at 100 MHz on 8 chains, 25 ps and 8 ps of uncertainty, 5%
+OCV, stream budgets of 280 ps and AHB-Lite budgets of 1.25 ns, the SLVT, idle
+and IR limits, the latency and chirp limits and the bit-slice placement. Its
+sign-off level is ``windermere_1600``, its build folder ``build/grade`` and its
+make targets ``grade-*``. The grade's RTL, model and bench are release 1.2's
+(the patches of the saturation ECO on a copy); any change of its own would be
+a further patch under ``eco/grade``, applied after them.
+
+Stage budget
+~~~~~~~~~~~~
+
+At SS, 625 ps less 25 ps of uncertainty leaves 600 ps. The late derate of 5%
+on the launch clock's uncommon part and on the data path, and the early derate
+on the capture clock's, take about another 35 ps on a path inside one branch
+of the tree, so about 565 ps are left for clock-to-Q, logic and setup, against
+about 640 ps at 709 ps. Taking a scan flop's clock-to-Q as 70 ps and its setup
+as 30 ps, a stage holds about 465 ps of logic, against 540 ps: a full adder's
+sum at about 100 ps in LVT gives four levels of 3:2 compression, or one 32-bit
+add with a little logic on either side. Wires and the buffers that repair
+adds come out of the same budget.
+
+============================== ============ ============
+figure                         709 ps       625 ps
+============================== ============ ============
+after uncertainty              684 ps       600 ps
+clock-to-Q, logic and setup    about 640 ps about 565 ps
+logic alone                    about 540 ps about 465 ps
+stream path inside the block   429 ps       345 ps
+stream path after uncertainty  404 ps       320 ps
+stream path after derates      about 370 ps about 285 ps
+============================== ============ ============
+
+A stream path starts at the mean clock arrival and ends at a register of the
+same tree, and the two share no part of it that the timer credits back. The
+5% derates therefore apply to the whole insertion delay on both sides, about
+35 ps at SS, and about 285 ps are left for the port buffer, the logic and
+setup.
+
+Trial at 625 ps
+~~~~~~~~~~~~~~~
+
+Run 22 synthesized release 1.2's RTL with the two-lane settings and the
+grade's constraints, and took it through the two-lane flow unchanged: the
+floorplan and macro places, scan swap and slices, placement with repair, scan
+stitching, the clock tree with its repair, routing, and the post-route repair
+with power recovery. Synthesis gives 69,487 cells (70,040 at 709 ps; the
+ceiling is 113,000), and its own estimate misses 625 ps by 146 ps. The table
+gives the worst setup slack by class at SS, as the flow's timer reads it:
+zero-wire timing of the synthesized netlist at each period, then the grade's
+placement (ideal clocks), the tree and the post-route repair (extracted
+wires). The last column counts that stage's endpoints within 31 ps (5% of the
+period).
+
+=============================== ======== ======== ======= ======= ======= =====
+class (worst endpoint)          synth    synth    placed  tree    routed  <31 ps
+                                709 ps   625 ps   625 ps  625 ps  625 ps  routed
+=============================== ======== ======== ======= ======= ======= =====
+CORDIC stage (``y_q[3]``)       -29.5    -168.0   +11.0   +9.3    +8.5    382
+bank gate enable (``enable_q``) +64.6    +1.3     +26.1   +7.5    +11.2   15
+keystone tree (``tree_k3_q``)   +83.3    +27.8    +18.1   +18.5   +14.1   512
+tap band (``tap_q``)            over 200 over 200 over 43 over 27 +14.8   165
+position loop (``acc_q``)       +33.8    +10.3    +14.7   +17.2   +14.9   88
+phase loop (``step_q``)         +46.1    +7.8     +14.8   +17.4   +15.2   26
+spectral tree (``tree_s2_q``)   +42.4    +19.0    +15.1   +17.0   +16.2   159
+frame queue (``entry_q``)       +55.1    -33.0    +21.7   +17.1   +20.9   86
+=============================== ======== ======== ======= ======= ======= =====
+
+Before layout, the CORDIC stage (two iterations, so two dependent 20-bit
+additions whose second operand waits on the sign of the first angle sum) is
+the one stage that clearly no longer fits, with 168 ps missing. The frame
+queue misses 33 ps through its write multiplexer, and the bank gate enable
+path, the keystone tree and the two recurrences keep less than 30 ps. Repair
+at placement closes every class by sizing, buffering and threshold swaps
+(52,247 cells changed, 40,065 of them to another threshold), so that the
+placed block has +11.0 ps, inside
+the 31 ps that the plan asks of it before the pipelines are cut again. The
+tree takes a little from the gate enables (the branch gates' enable registers
+see the gates' early clock) and the routed block keeps +8.5 ps at SS and +9.8
+ps of hold at FF, with no router violation. What that costs: 11,163 SLVT cells
+of 84,095 (13.3%, against 7.5% in release 1.2 and the limit of 28%), and
+12,555.5 um2 of standard-cell area as the flow counts it after recovery, 2.5%
+more than release 1.2's 12,253.9 um2.
+
+Pipelines
+~~~~~~~~~
+
+The datapath stages keep their cuts, since the trial closes them without a
+new stage. The CORDIC stage fits only with its adders in SLVT and the real
+clock costs (its worst path holds 497 ps of logic in 18 SLVT cells, 32 ps over
+the budget above), and the keystone tree, the tap band and the reader's queue
+close only after the post-route repair, so these are the stages to watch. The
+phase and position recurrences stay single-cycle loops.
+
+The one pipeline that changes is the keystone input. Each window bank's gate
+enable register and the writer's gate enable register took the port handshake
+(``ks_in_tvalid`` and ``ks_in_tready``), so that a beat entering the input skid
+found the gates open when the writer took it one cycle later. At 625 ps those
+paths kept only 11 to 13 ps even with the bank registers clocked through a
+buffer of their own (28.9 ps later), and that buffer put seven of them 32 to
+41 ps after the mean clock arrival, over the 31.25 ps that sign-off allows at
+port registers (run 22). We put a write stage, a second two-entry buffer like
+the input skid, between the input skid and the writer. A beat now waits one
+cycle in it, so every gate that the writer and its bank need is enabled from
+the skid's and the stage's valid registers, no port reaches a gate enable
+register, and the delay buffers go.
+
+================================= ==================== ====================
+what                              two-lane block       grade
+================================= ==================== ====================
+input skid to writer              direct               write stage between
+bank and writer gate need         port handshake,      skid or stage holds
+                                  or skid holds a beat a beat
+bank enable register clock        own delay buffer     tree leaf
+keystone latency, as benched      8 cycles             9 cycles
+spectral latency                  6 cycles             6 cycles
+chirp cycles, each pass           256                  256
+================================= ==================== ====================
+
+Nothing changes at the ports: ``ks_in_tready`` still comes from the input
+skid's own registers, both buffers take a beat every cycle, and a beat is
+written with the bank and word that the writer would have given it one cycle
+earlier. The writer still meets each beat with the state that the beat before
+it left, so the banks that the gate need opens (the current chirp's bank and,
+after a last word, the next one) are the right ones for the beat that follows.
+Reads keep their relation to the writes, because the reader watches the
+writer's own chirp count. The bench's keystone figure is counted from the edge
+that accepts a chirp's last input beat, less the three cycles of the skid, the
+write register and the write; the write stage adds a fourth cycle there, so
+the bench reports 9 cycles while the pipeline from bank read to output still
+takes 8. Both are within the limit of 12. After either reset every gate is
+open, and an abort drains the stage through the writer as it drains the skid,
+so the first beat of the next frame meets the same rules as before. The stage
+adds 138 registers on the free clock, which raise idle power a little.
+
+Should sign-off find a class that the layout cannot close, these are the
+further re-cuts, in the order we would take them, with what each does at the
+ports:
+
+- CORDIC: one iteration a stage, sixteen stages. The phasor latency goes from
+  10 to 18 cycles, more than the 16-entry phasor store can cover at one phasor
+  a cycle, so the store grows to 32 entries, with 6-bit counts, 5-bit pointers
+  and a 6-bit frame count, since one-beat frames can have 32 phasors and 32
+  frames outstanding. Nothing changes at the ports, but the first beat after a
+  commit waits 8 more cycles for its phasor.
+- Frame queue: the queue's write data gets a register of its own, so a frame's
+  set enters the reader's queue one cycle after the writer pops it. The pending
+  push counts towards the queue's full flag and an abort clears it, so that a
+  second one-beat frame cannot overfill the queue and an aborted set cannot
+  land after the flush. The reader starts a frame one cycle later only where
+  it waits for that set.
+- Keystone tree: K3 gives its last compression level to K4, which then holds
+  four levels, within the budget above. No stage is added, so the latency and
+  the output buffer stay as they are.
+
+Figures that follow the period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================================= ============ ============
+figure                                            709 ps       625 ps
+================================================= ============ ============
+core-reset bound (``rst_n``)                      709 ps       625 ps
+fabric-reset bound into clk (``hresetn``)         1,959 ps     1,875 ps
+crossing bounds, each way                         709 ps       625 ps
+port skew that sign-off allows at port registers  35.5 ps      31.25 ps
+minimum reset length, 20 ns, in clk cycles        28           32
+saturation bit after the beat, at most            28.5 ns      28.1 ns
+spectral latency, 6 cycles                        4.25 ns      3.75 ns
+keystone latency, 8 cycles                        5.67 ns      5.0 ns
+chirp of 512 samples, 256 cycles                  181.5 ns     160.0 ns
+================================================= ============ ============
+
+The crossing bounds keep held data settled for the synchronized request by a
+wide margin: a request or acknowledge toggle takes three flops of the
+receiving clock, at least 5 ns in hclk and 1.9 ns in clk, against one core
+period of wire and logic. The reset bounds keep their meaning (one core period,
+and the AHB-Lite budget plus one core period). The read rules for EVENTS
+(9 and 12 hclk cycles) still hold, because 10 hclk plus 5 clk cycles is now
+28.1 ns, which rounds up to the same 12 hclk cycles.
+
+At 709 ps sign-off allowed 35.5 ps of port skew and bank 7's gate enable
+register, clocked late on purpose, stood 29.6 ps after the mean (run 19). At
+625 ps it allows 31.25 ps, which the late clock no longer fits (see
+Pipelines), so the grade clocks these registers from the tree like any other.
+The clk tree's insertion delay at SS (337 ps in run 20) is now over half the
+period, so the 5% derate on its uncommon part weighs more. It is counted in
+every figure of the trial above, since the flow times the built tree with the
+same derates.
+
+Power, IR drop and leakage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power follows the clock, so every clk figure is about 13% higher than
+release 1.2's at the same activity per cycle (148.5 mW there, about 168 mW
+here), and the static IR drop from 1.67% to about 1.9% against the 3% limit.
+The idle window and the full-load window both scale with clk, so the idle
+ratio (8.86% in release 1.2) moves only by leakage, which the SLVT cells
+raise in both windows and which is a larger share of idle; it stays far
+inside 15%. SLVT is a leakage budget here: the grade spends it where the
+repairs put it, and the grade's record gives the SLVT share and the leakage at
+TT and SS beside release 1.2's.

@@ -114,6 +114,8 @@ detailed_placement
 # of these registers stood 29.6 ps after it at SS. What it costs: the hold
 # slack at their D pins (22 to 84 ps at FF in run 14, hold repair follows) and setup on
 # the register's own path to its gate's enable pin (over 250 ps in hand in run 14).
+# The 1.6 GHz grade loads these registers from registers alone and sets BANK_ENABLE_DELAY
+# to 0: at 625 ps the buffer put them up to 41 ps after the mean, over sign-off's 31.25 ps.
 set enable_registers {}
 foreach inst [$block getInsts] {
     if {[regexp {^u_keystone\.g_bank\[\d+\]\.u_window\.enable_q} [plain_name $inst]]} {
@@ -123,12 +125,14 @@ foreach inst [$block getInsts] {
 if {[llength $enable_registers] != 16} {
     error "cts: [llength $enable_registers] window bank enable registers, 16 expected"
 }
-foreach inst $enable_registers {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins "[$inst getName]/CLK"] \
-        -buffer_name enable_clock_delay -net_name enable_clock_delay
+if {![info exists ::env(BANK_ENABLE_DELAY)] || $::env(BANK_ENABLE_DELAY)} {
+    foreach inst $enable_registers {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins "[$inst getName]/CLK"] \
+            -buffer_name enable_clock_delay -net_name enable_clock_delay
+    }
+    detailed_placement
+    puts "cts: [llength $enable_registers] bank gate enable registers clocked through a delay buffer"
 }
-detailed_placement
-puts "cts: [llength $enable_registers] bank gate enable registers clocked through a delay buffer"
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

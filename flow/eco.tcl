@@ -110,8 +110,9 @@ recover_report eco_before_recovery
 # the global routes had left too little. The input ports' hold paths at FF get a buffer
 # before the register pin where they keep under 12 ps: the sign-off timer has read
 # these paths up to 2.3 ps worse than this one (run 14: +10.2 ps here, +7.9 ps there),
-# and release 1.0's +7.9 ps is the floor. Hold is repaired to 5 ps elsewhere. The
-# changed nets are routed again in one incremental session.
+# and release 1.0's +7.9 ps is the floor. At 625 ps sign-off read them up to 8 ps worse
+# (run 22: ks_in_tdata[0] at +2.1 ps), so the grade sets PORT_HOLD_MARGIN to 20. Hold is
+# repaired to 5 ps elsewhere. The changed nets are routed again in one incremental session.
 proc port_hold_pins {margin} {
     with_output_to_variable text [list report_checks -scenes fast -path_delay min -from [all_inputs] \
         -slack_max $margin -group_path_count 1000 -format end]
@@ -128,15 +129,42 @@ proc port_hold_pins {margin} {
 remove_fillers
 global_route -start_incremental
 set sized [recover smaller {150 100 70 50} 20 {slow shift_slow}]
-set port_pins [port_hold_pins 12]
-puts "eco: $sized cells sized down, [llength $port_pins] port hold ends under 12 ps"
+set port_margin [expr {[info exists ::env(PORT_HOLD_MARGIN)] ? $::env(PORT_HOLD_MARGIN) : 12}]
+set port_pins [port_hold_pins $port_margin]
+puts "eco: $sized cells sized down, [llength $port_pins] port hold ends under $port_margin ps"
+
+# A buffer costs an end's setup up to 50 ps where its driver is weak (run 23's first
+# post-route repair: ks_out_tready into the output skid fell to -10.5 ps), so ends with
+# less setup slack than that at SS keep their hold as it is.
+proc setup_slack_ps {pin} {
+    with_output_to_variable text [list report_checks -scenes {slow shift_slow} -path_delay max \
+        -to [get_pins $pin] -format end]
+    set worst ""
+    foreach {- slack} [regexp -all -inline {\s(-?[\d.]+) \((?:MET|VIOLATED)\)} $text] {
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        error "eco: no setup slack read for $pin"
+    }
+    return $worst
+}
+set kept {}
+foreach pin $port_pins {
+    if {[setup_slack_ps $pin] >= 50} {
+        lappend kept $pin
+    }
+}
+puts "eco: [expr {[llength $port_pins] - [llength $kept]}] of them keep their hold, under 50 ps of setup"
+set port_pins $kept
 foreach pin $port_pins {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
         -buffer_name port_hold -net_name port_hold
 }
 eco_reroute
 read_extraction eco
-puts "eco: port hold ends under 12 ps after padding: [llength [port_hold_pins 12]]"
+puts "eco: port hold ends under $port_margin ps after padding: [llength [port_hold_pins $port_margin]]"
 report_scenes eco_sized
 
 # Threshold voltage recovery
