@@ -72,8 +72,8 @@ vt-share-bad:
 # Whole sign-off of the routed block, with the project's own checks
 # SIGNOFF_FLAGS passes --record or --release to the whole run.
 SIGNOFF_FLAGS ?=
-# Release 1.1's layout comes first, then the ECO on it, then the one-lane derivative; each
-# configuration is judged in a whole run of its own, one after the other.
+# Release 1.1's layout comes first, then the ECO on it, the one-lane derivative and the
+# 1.6 GHz grade; each configuration is judged in a whole run of its own, one after the other.
 signoff: synth route gds checks vt-share flow-results four-state scan-shift idle-ratio views
 	$(MAKE) --no-print-directory checks CHECK_STAGE=eco
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/windermere -j 4 $(SIGNOFF_FLAGS)
@@ -82,6 +82,7 @@ signoff: synth route gds checks vt-share flow-results four-state scan-shift idle
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(SIGNOFF_OUT)/windermere_eco -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory saturation-views-check
 	$(MAKE) --no-print-directory one-lane-signoff
+	$(MAKE) --no-print-directory grade-signoff
 
 # Release 1.2: the saturation ECO
 # Its sign-off configuration and the project's own checks of the ECO's database. The
@@ -132,17 +133,20 @@ saturation-lef-bad: saturation-views
 
 saturation-own-checks: saturation-checks saturation-four-state saturation-bench-lanes1 saturation-logic-mutants saturation-scan-shift saturation-idle-ratio saturation-views saturation-lef
 
-# The test command of the README and of CI. The two blocks' steps run side by side, each
-# list in order, at pinned thread counts. Every step runs, except that a failed synthesis,
+# The test command of the README and of CI. The two blocks' and the grade's steps run side
+# by side, each list in order, at pinned thread counts. Every step runs, except that a failed synthesis,
 # placement or routing stops the rest of its list.
 CI_STEPS := model-check bench mutants coverage four-state four-state-bad bench-lanes1 bench-lanes1-bad synth layout checks check-floorplan-bad check-outline-bad early route flow-results flow-results-bad vt-share vt-share-bad scan-shift scan-shift-bad idle-ratio idle-ratio-bad views views-check-bad slices-check-bad equivalence equivalence-bad \
 	saturation-bench saturation-bench-bad saturation-mutants saturation-coverage saturation-logic-mutants saturation-bench-lanes1 saturation-stage saturation-stage-bad saturation-equivalence saturation-equivalence-bad
 CI_ONE_LANE_STEPS := one-lane-bench one-lane-bench-bad one-lane-mutants one-lane-coverage one-lane-synth one-lane-place one-lane-checks-placed \
 	one-lane-check-floorplan-bad one-lane-check-outline-bad one-lane-check-scan-bad one-lane-early one-lane-route one-lane-flow-results \
 	one-lane-flow-results-bad one-lane-equivalence one-lane-equivalence-bad
-CI_STOPS := synth layout route one-lane-synth one-lane-place one-lane-route
-CI_PINNED := THREADS=6 OL_THREADS=6 SIGNOFF_CORES=6
-.PHONY: ci-two-lane ci-one-lane
+CI_GRADE_STEPS := grade-bench grade-mutants grade-coverage grade-synth grade-place grade-checks-placed \
+	grade-check-floorplan-bad grade-check-outline-bad grade-check-scan-bad grade-early grade-route grade-flow-results \
+	grade-flow-results-bad grade-equivalence grade-equivalence-bad
+CI_STOPS := synth layout route one-lane-synth one-lane-place one-lane-route grade-synth grade-place grade-route
+CI_PINNED := THREADS=6 OL_THREADS=6 GR_THREADS=6 SIGNOFF_CORES=4
+.PHONY: ci-two-lane ci-one-lane ci-grade
 
 # Steps $(1) in order; the last line of build/ci/$(2).result counts them
 define ci_list
@@ -163,13 +167,17 @@ ci-two-lane:
 ci-one-lane:
 	$(call ci_list,$(CI_ONE_LANE_STEPS),one_lane)
 
+ci-grade:
+	$(call ci_list,$(CI_GRADE_STEPS),grade)
+
 ci:
 	rm -rf build/ci
-	-$(MAKE) --no-print-directory -j 2 --output-sync=target ci-two-lane ci-one-lane
-	@cat build/ci/two_lane.result build/ci/one_lane.result > /dev/null || { echo "ci: a step list did not finish"; exit 1; }
+	-$(MAKE) --no-print-directory -j 3 --output-sync=target ci-two-lane ci-one-lane ci-grade
+	@cat build/ci/two_lane.result build/ci/one_lane.result build/ci/grade.result > /dev/null || { echo "ci: a step list did not finish"; exit 1; }
 	@read passed failed failures < build/ci/two_lane.result; read passed1 failed1 failures1 < build/ci/one_lane.result; \
-	echo "$$((passed + passed1)) passed, $$((failed + failed1)) failed$${failures:+: $$failures}$${failures1:+ $$failures1}"; \
-	test $$((failed + failed1)) -eq 0
+	read passed2 failed2 failures2 < build/ci/grade.result; \
+	echo "$$((passed + passed1 + passed2)) passed, $$((failed + failed1 + failed2)) failed$${failures:+: $$failures}$${failures1:+ $$failures1}$${failures2:+ $$failures2}"; \
+	test $$((failed + failed1 + failed2)) -eq 0
 
 # Hand-off views read back once as the integrator reads them (VIEWS_DIR, against the
 # layout in BUILD_DIR and its sign-off report), and a LEF with a stream pin moved to the
