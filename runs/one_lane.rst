@@ -10,6 +10,15 @@ pass: run 21a in the working checkout and run 21, the same layout built by
 commit ec954ce. Both routed DEFs have the sha256 ``d1637149a13d20e5...``, so
 the figures below belong to both.
 
+.. figure:: ../doc/layout_one_lane.png
+   :width: 200px
+   :alt: Routed one-lane layout
+
+   Run 21's routed derivative, drawn by ``make one-lane-image``. The four bank
+   columns carry the spine with the one keystone lane, the two coefficient
+   macros sit over the inner columns and the spectral pass fills the west
+   strip and the space above the stack.
+
 What was built
 --------------
 
@@ -23,14 +32,22 @@ sizes the tap band by the number of lanes (eight columns a lane), which left
 both released two-lane DEFs byte for byte as recorded in ``release.rst``
 (checked on a clean checkout of bd01627).
 
+The derivative's sign-off level is ``signoff/windermere_one_lane.toml``, its
+build folder ``build/one_lane`` and its make targets ``one-lane-*``. The bench
+instantiates the design with no parameter, as sign-off requires. The outline
+follows the two-lane rule: 62% utilization of 20,108 um2 of cells with scan
+flops and macros, 1.5:1, a 2.16 um margin, and whole sites and rows. The plan
+is in the specification (sections One lane and One-lane derivative) and was
+reviewed as cases R4-1 to R4-7 of the design review.
+
 The first pass needed no fix. It met setup and hold in the flow and in
 sign-off, routed with no violation, and every own check passed on it, so there
 was no violation to burn down. The sign-off run in the working checkout failed
 only its ``record`` check, because ``signoff.csv`` had no row for the level
 yet; the clean-checkout run with ``--record`` wrote them.
 
-Changes to shared files
------------------------
+Changes to files of the two-lane flow
+-------------------------------------
 
 Each change to a file that the two-lane flow or its checks read keeps the
 two-lane synthesis and both released DEFs byte for byte (``make
@@ -149,3 +166,18 @@ with the record judged: ``windermere`` 30 passed, ``windermere-eco`` 31 passed
 and ``windermere_one_lane`` 30 passed. The own checks and the read-back of all
 three sets of views (15 views) passed.
 
+Release 1.3 and the hand-off views
+----------------------------------
+
+Release 1.3 (commit d28f13f) is this layout under the derivative's locked
+limits, which hold its outline as a goal. Its record run on commit 73b7157 and
+its release run on d28f13f rebuilt the same routed DEF and gave the same
+figures, with the die area judged (34,042.8 of at most 34,043 um2). Both runs
+are in the release record.
+
+The hand-off views come from ``make one-lane-views`` (GDS, LEF, Liberty at SS
+and FF, netlist, SPEF and SDC in ``build/one_lane/views``) and are read back
+by ``make one-lane-views-check``. The integrator's notes for the derivative
+(its outline and pins beside the two-lane block's, macros, power, latency,
+clock arrival and views) are in the integration notes, section One-lane
+derivative.

@@ -1,6 +1,201 @@
 Release runs
 ============
 
+Release history
+---------------
+
+Each release is named by its commit, since tags do not travel with the
+repository. The figures of the table are sign-off's (setup at SS, hold at FF)
+and the project's own checks' (SLVT share, standard-cell area as sign-off
+counts it, standard-cell power on the full-load window at TT, idle ratio) on
+the release's routed database. Sign-off's power figure includes the SRAMs.
+
+======= ======= ======================= ====== ======== ======== ===== ========== ========= ==========
+release commit  configuration           layout setup    hold     SLVT  cell area  std-cell  idle ratio
+                                                                                  power
+======= ======= ======================= ====== ======== ======== ===== ========== ========= ==========
+1.0     77b219c ``windermere``          run 14 +9.5 ps  +7.9 ps  19.0% 12,385 um2 66.535 mW 8.27%
+1.1     e5277d8 ``windermere``          run 19 +17.8 ps +9.7 ps  7.5%  12,209 um2 65.112 mW 8.83%
+1.2     8ea4391 ``windermere-eco``      run 20 +16.4 ps +9.0 ps  7.5%  12,254 um2 65.292 mW 8.86%
+1.3     d28f13f ``windermere_one_lane`` run 21 +18.5 ps +10.0 ps 5.2%  8,869 um2  42.611 mW 12.92%
+======= ======= ======================= ====== ======== ======== ===== ========== ========= ==========
+
+Releases 1.0 to 1.2 are layouts of the two-lane block ``windermere``, and
+release 1.2 is its configuration ``windermere-eco``, whose run 20 is the ECO
+on run 19 (base e5277d8). Release 1.3 is the one-lane derivative. Release 1.2
+stays the two-lane block's release. Release 1.3 adds the derivative beside it
+and changes no two-lane layout, because its release run rebuilt release 1.1's
+and release 1.2's routed DEFs byte for byte.
+
+RTL freeze and the outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit 9bc7bb3, and its synthesized area at 62%
+utilization and 1.5:1 fixed the outline: a die of 164.646 x 244.89 um and a
+core of 160.326 x 240.57 um inside a 2.16 um margin. The floorplan takes these
+as fixed figures, and the floorplan check holds the layout to them. Two changes
+came after the freeze, each with its reason:
+
+- LANES = 1 (commit 6e81315) left the two-lane netlist unchanged byte for
+  byte.
+- The coefficient address fix (commit 603bc04) answers a failing bench run. A
+  refused coefficient access while the keystone pass streamed could corrupt
+  one ``ks_out`` beat. Sign-off's equivalence check proves run 14's routed
+  netlist equal to this RTL.
+
+The RTL of run 14 synthesizes to 69,460 cells (13,463 registers) and 22,579
+um2, of which 12,680 um2 are SRAM.
+
+Release 1.0: run 14
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's commit still builds its own layout. ``make route`` on a clean
+checkout of 77b219c gave a routed DEF byte for byte that of run 14 (checked
+during the work on release 1.1). Release 1.0 was once tagged ``v1.0``, and
+since tags do not travel with the repository, the commit is its name.
+
+Release 1.1: power and area recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 takes back power and area on release 1.0's RTL, bench,
+constraints, outline and limits (see the run record Release 1.1: power and
+area recovery, ``recovery.rst``). The repair weighs area at the tool's default
+again, the port paths into the bank gate enable registers are closed where
+they are made, and the flow takes back drive strength and threshold voltage
+where slack is to spare. Against release 1.0, standard-cell leakage fell by
+49% at TT and 42% at SS, SLVT cells from 19.0% to 7.5%, cell area by 1.4% and
+full-load standard-cell power by 2.1%. Two of its targets are missed.
+
+Its own targets, against release 1.0 (run 14), were each judged on the routed
+database (``make cost``, ``make idle-ratio``, sign-off):
+
+=========================================================== ============ ===================== ===
+target of release 1.1                                       run 14       run 19                met
+=========================================================== ============ ===================== ===
+SLVT share at most 12%                                      19.0%        7.5%                  yes
+cell area at least 3% below 12,385 um2 (at most 12,013)     12,385.4 um2 12,208.5 um2 (-1.43%) no
+leakage at TT at least 25% lower                            0.1899 mW    0.0976 mW (-48.6%)    yes
+leakage at SS at least 25% lower                            1.3598 mW    0.7895 mW (-41.9%)    yes
+full-load standard-cell power at TT not above run 14's      66.535 mW    65.112 mW             yes
+idle ratio not above run 14's                               8.27%        8.83%                 no
+setup at SS not below +9.5 ps (sign-off)                    +9.5 ps      +17.8 ps              yes
+hold at FF not below +7.9 ps (sign-off)                     +7.9 ps      +9.7 ps               yes
+SIGNOFF PASS with the own checks on the same database       pass         SIGNOFF PASS, own     yes
+                                                                         checks pass
+=========================================================== ============ ===================== ===
+
+The two missed targets, with the runs that tried them:
+
+- Cell area is 12,208.5 um2 (-1.43%), short of the 3% cut. The layouts tried
+  came to 12,236 (run 15), 12,211 (run 17), 12,192 (run 18) and 12,209 um2
+  (run 19). Run 16, with hold repaired to 12 ps everywhere, came to 12,484.
+  Repair sizes up a third of the synthesis cells, about 1,000 um2 over their
+  synthesized size, and keeps about 290 um2 of hold buffers, mostly on scan
+  inputs. The drive recovery takes back about 110 um2 on global routes and 27
+  um2 after routing, and the repairs in between size cells up again.
+- The idle ratio is 8.83%, above release 1.0's 8.27% (the requirement's limit
+  is 15%). The recovery cut full-load power by 1.4 mW, but the idle window is
+  mostly the free clock tree and its 1,674 registers, which it does not touch,
+  and the free tree came out larger than run 14's in every run since (2.07 to
+  2.14 mW against 1.71). The runs gave 8.78% (run 15), 8.70% (run 17, leaves
+  aimed at 45 ps), 8.82% (run 18, leaf clusters up to 120 um) and 8.83% (run
+  19): fewer leaves, but larger ones on longer wires, and no less power.
+
+Release 1.2: saturation events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds two event bits, SP_SATURATION and KS_SATURATION, which tell
+software which frames clipped. They are a functional ECO on release 1.1's
+routed block (see the run record Run 20: the saturation ECO, ``saturation_eco.rst``).
+Run 20 adds 419 cells to run 19 and moves none of its cells, pins or wires
+outside the touched nets. Its base is release 1.1's routed database, so its
+outline, pins, macros, power grid and the place of every released cell are
+release 1.1's, and integration keeps its floorplan (see the integration
+notes). Release 1.1's picture of run 19 is in commit e5277d8, and run 20 adds
+its 419 cells to that floorplan without moving a cell.
+
+Release 1.1's RTL, bench, constraints and scripts stay as they were, and
+``make`` still builds release 1.1's layout. The ECO's RTL, model and bench
+changes are patches in ``eco/saturation`` that make applies to a copy, and
+``eco/saturation/saturation.tcl`` is the ECO stage. ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit 90ff6ec beside the
+locked files built release 1.1's layout and the ECO on it, and both
+configurations passed their whole sign-off runs: ``windermere`` (release 1.1,
+SIGNOFF PASS, 29 passed) and ``windermere-eco`` (release 1.2, SIGNOFF PASS, 30
+passed), with the project's own checks passing on both databases. The routed
+DEF of release 1.1 that this record run rebuilt gave run 19's figures exactly
+in its whole sign-off. Run 19's own DEF is not kept, so the byte check against
+it could not be made, and the rebuilt DEF's sha256 is given in the section
+Release 1.2: the record run for later builds. Later commits rename the ECO's
+make targets and build folder (``saturation-*``, ``build/saturation``), so that
+they cannot be taken for the released flow's post-route stage ``eco``, and
+change documents. Both routed DEFs that they build have the same sha256 as the
+record run's.
+
+Release 1.2 is commit 8ea4391. Its release run, ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of 8ea4391 beside the locked
+files, into an empty build folder, rebuilt both routed DEFs byte for byte and
+ended in SIGNOFF PASS for both configurations (``windermere`` 30 passed,
+``windermere-eco`` 31 passed, lock, goals, faults and record judged). The
+project's own checks and the read-back of both sets of views passed. Its own
+targets, judged on run 20:
+
+==================================================================== ================ ============================= ===
+target of release 1.2                                                limit            run 20                        met
+==================================================================== ================ ============================= ===
+released cells moved (sign-off ``cells_moved``)                      0                0                             yes
+released cells removed (sign-off ``cells_removed``, at most 0)       fillers and      0 (521 fillers and decaps     yes
+                                                                     decaps only      gave way, not counted)
+setup at SS (sign-off)                                               at least +9.5 ps +16.4 ps                      yes
+hold at FF (sign-off)                                                at least +7.9 ps +9.0 ps                       yes
+SLVT share                                                           at most 12%      7.5% (``make                  yes
+                                                                                      saturation-checks``)
+idle ratio                                                           at most 15%      8.86% (5.786 of 65.292 mW,    yes
+                                                                                      release 1.1: 8.83%)
+ports, pins, pin order, outline, placement (sign-off ``frozen``)     unchanged        unchanged                     yes
+LEF outline and pins equal to release 1.1's                          equal            383 pins equal (``make        yes
+                                                                                      saturation-lef``)
+==================================================================== ================ ============================= ===
+
+Sign-off counts 419 cells added (45 registers, 272 cells of their logic, 96
+taps and 6 gates at ``irq`` and ``ahb_hrdata[8:7]``), none resized, and 728
+nets routed again. The ECO's netlist is proved equal to the synthesis of the
+patched RTL and to the patched RTL. The scan shift passes through all eight
+chains of the ECO's netlist, and all 34 mutants of the new logic are caught by
+the patched bench (``make saturation-logic-mutants``). Release 1.2 keeps
+release 1.1's figures for the two missed targets (run 20: 12,253.9 um2 and
+8.86%).
+
+Run 20's worst hold end at FF is +9.0 ps (run 19: +9.7 ps), on a scan link in
+the hclk domain whose clock leaf took a new register. The ECO's repair buffers
+only new cells and the links that new flops drive, so this released end was
+left as it is, above release 1.0's +7.9 ps.
+
+Release 1.3: the one-lane derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is commit d28f13f. It is the one-lane derivative's layout (run 21)
+under its locked limits, which now hold its outline as a goal, beside release
+1.2, which stays the two-lane block's release. Release 1.2's configuration now
+also bounds removed cells at 0, as its targets table states. ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout of commit 73b7157 (the copied
+lock and that bound) passed all three configurations and left
+``runs/signoff.csv`` unchanged, since every recorded figure came out equal.
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout
+of d28f13f beside the locked files, into an empty build folder, took 138
+minutes and ended in SIGNOFF PASS for ``windermere`` (30 passed),
+``windermere-eco`` (31 passed) and ``windermere_one_lane`` (30 passed). Lock,
+goals, faults and record were judged, and the main bench alone met the mutant
+bars at each size (96.7% and 95.0%). The run judged the derivative's die area
+(34,042.8 of at most 34,043 um2) and release 1.2's removed cells (0 of at most
+0), rebuilt all three routed DEFs with their recorded sha256 (release 1.1
+``66b2391a...``, release 1.2 ``cdef872b...``, the derivative
+``d1637149...``), and passed the project's own checks and the read-back of all
+three sets of views. The derivative's figures in the README are that run's,
+equal to run 21's. When release 1.3 was recorded, the commits after d28f13f
+changed only documents, and nothing stood in the pending list.
+
 Release 1.0 (commit 77b219c)
 ----------------------------
 
@@ -172,7 +367,7 @@ empty build folder. It built release 1.1's layout, the saturation ECO on it
 (release 1.2) and the one-lane derivative, ran the project's own checks on all
 three databases, wrote the three sets of views, ran the three whole sign-off
 runs with the release bars and read every view back. It took 138 minutes
-(2:18:17 wall clock; CI of the same commit shared the machine for 28 of them)
+(2:18:17 wall clock; CI of the same commit ran beside it for 28 of them)
 and passed all three::
 
     PASS  lock         3 of 3 items passed, 0 s
