@@ -175,8 +175,10 @@ files = ["$grade/src/model/windermere_model.sv", "$grade/src/tb/windermere_tb_pk
 plusargs = ["+test=workload +idle_gates"]
 
 # Only the idle gate run sees this fault. The grade's copy is made again from rtl/,
-# so the fault reaches it, and its mutants step stands in.
+# so the fault reaches it, and its mutants step stands in. The grade's patch changes
+# the bank gate need in keystone_pass.sv, so its fault holds the gates open in
+# window_bank.sv instead.
 [[fault]]
-patch = "tests/faults/bank_gate_open.patch"
+patch = "tests/faults/bank_gates_open.patch"
 command = "make grade-mutants SIGNOFF_CORES=4"
 says = "BENCH FAIL clock edges in the idle window"
