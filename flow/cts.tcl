@@ -190,7 +190,7 @@ if {$port_slack ne "" && $port_slack < 15 && [info exists ::env(PORT_REPAIR_HOOK
     puts "cts: port path repair on [llength $path_cells] cells: [port_path_slack ks_in_tvalid $enable_registers] ps"
 }
 
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 {*}$::hold_setup_args
 detailed_placement
 check_placement
 estimate_parasitics -placement

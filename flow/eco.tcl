@@ -79,7 +79,7 @@ if {$misses} {
     }
     repair_design_free_test -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 15
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin 5 {*}$::hold_setup_args
 
     # Shift-mode hold is repaired with the rest. The misses there are first flops of a
     # chain in a late branch, fed from a scan_in port that is timed from the mean clock

@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
 
 repair_design_free_test -slew_margin 10 -cap_margin 10
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 {*}$::hold_setup_args
 
 # Drive strength recovery
 # Repair sizes cells up for the paths it works on and leaves them so when later repairs
@@ -47,7 +47,7 @@ source $flow_dir/recover.tcl
 recover_report route_before_recovery
 recover smaller {150 100 70 50} 25 {slow}
 recover_report route_after_recovery
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 {*}$::hold_setup_args
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route.congestion.rpt
 estimate_parasitics -global_routing

@@ -7,6 +7,10 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$root_dir/constraints/windermere_func.sdc"}]
 set shift_sdc_file [expr {[info exists ::env(SHIFT_SDC_FILE)] ? $::env(SHIFT_SDC_FILE) : "$root_dir/constraints/windermere_shift.sdc"}]
 
+# Setup slack that hold repair must leave in hand. The grade sets HOLD_SETUP_MARGIN,
+# because sign-off read its input ports' setup up to 8 ps worse than the flow (run 23).
+set hold_setup_args [expr {[info exists ::env(HOLD_SETUP_MARGIN)] ? [list -setup_margin $::env(HOLD_SETUP_MARGIN)] : {}}]
+
 set_thread_count 6
 
 source $flow_dir/names.tcl
