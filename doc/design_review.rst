@@ -221,3 +221,58 @@ bit pair), the chirp boundary at frame start and end, or the resets.
      - The interface asked for 20 ns of reset, which in shift mode is two edges of a 10 ns clock, while the partner's chain needs 5 hclk cycles.
      - The interface now gives 20 ns in functional mode and 8 cycles of the slower clock in any mode (80 ns in shift mode), as the specification does.
      - scan shift through all eight chains of run 21 (reset held over the shift); bench runs ``reset_sweep`` and ``reset_both``
+
+Review of the 1.6 GHz grade (R5)
+--------------------------------
+
+The grade's plan (the specification's section Speed grade at 1.6 GHz) went,
+with the requirements and the interface description, to one reviewer who had
+no part in it. The reviewer worked seven cases through it on the trial layout
+(run 22): a CORDIC and a keystone tree stage with their real cells, the
+stream ports at 280 ps with the bank gate enable registers' late clocks, the
+plan's reserve re-cuts at a chirp boundary and under back-pressure, the idle
+ratio at 625 ps, IR drop with power 13% higher, the SLVT share, and every
+figure that follows the period. The stage budgets, the output ports, the idle
+ratio (8.38%), the IR estimate (about 1.9%), the SLVT share (13.3%), the reset
+and crossing bounds and the EVENTS read rules held. The six findings below
+were fixed in the plan, and R5-1 also in the RTL and the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R5-1
+     - high
+     - Seven of the sixteen bank gate enable registers, clocked through their own delay buffer (28.9 ps), stand 32.0 to 41.4 ps after the mean clock arrival at SS against the 31.25 ps that sign-off allows at port registers, and their paths from ``ks_in_tvalid`` keep only 11 to 13 ps, so the buffer can neither stay nor go.
+     - A write stage between the input skid and the writer (``eco/grade/rtl.patch``), so that the bank and writer gates open from registers alone, and no delay buffers in the grade's tree stage. The bench's keystone latency becomes 9 cycles.
+     - sign-off's ``clocks`` check: run 22 failed it (41.2 ps), run 23 passed it (port skew 10.8 ps); bench run ``workload`` (keystone latency 9, chirp cycles 256), ``short_frames``, ``core_reset``; idle ratio on run 23 (9.47%)
+   * - R5-2
+     - low
+     - The plan gave 320 ps for a stream path inside the block, leaving out the 5% derates on the whole insertion delay of both clocks, which port paths do not get back (about 35 ps).
+     - The budget table gives about 285 ps after derates and says why.
+     - sign-off's ``slack`` check on run 23 (input ports the worst setup paths at SS)
+   * - R5-3
+     - low
+     - With a write stage the bench's keystone rule (three cycles subtracted) counts one cycle more, and the keystone tree re-cut in reserve claimed a new stage and a buffer entry for room that the credit count already guarantees.
+     - The plan states that the bench reports 9 cycles for a pipeline that still takes 8, and that moving one K3 level into K4 fits the budget without a new stage.
+     - bench run ``workload`` on the grade's RTL (keystone latency 9); the tree re-cut was not needed and is not built
+   * - R5-4
+     - low
+     - A 16-stage CORDIC with a 32-entry phasor store would wrap the 5-bit counts, 4-bit pointers and 5-bit frame count with one-beat frames.
+     - The reserve re-cut lists 6-bit counts, 5-bit pointers and a 6-bit frame count.
+     - not built: the CORDIC closed without it (run 23), so no test covers the reserve
+   * - R5-5
+     - low
+     - A registered frame-queue push would let a second one-beat frame overfill the queue, and an abort right after a frame start would let the aborted set land after the flush.
+     - The reserve re-cut counts the pending push towards the full flag and clears it on an abort.
+     - not built: the frame queue closed without it (run 23), so no test covers the reserve
+   * - R5-6
+     - low
+     - The interface description gave only the 709 ps figures (clock, the stream budget's share of the cycle, the 28.5 ns saturation bound).
+     - The interface description has a section for the grade with its figures.
+     - the grade's interface section; its cycle figures are the bench's on run 23

@@ -297,3 +297,30 @@ reset                                               still set for up to 5 hclk c
 Reset values and reset rules are in *Windermere-RVP specification*, section
 Resets. Each reset must stay asserted for at least 20 ns in functional mode, and for at
 least 8 cycles of the slower clock in any mode (80 ns in shift mode).
+
+Speed grade at 1.6 GHz
+----------------------
+
+The grade (``windermere_1600``) has the ports, pins, registers and events of
+the two-lane block with release 1.2's function, and everything on this page
+holds for it, except the figures below, which follow its clk period. Its
+design is in *Windermere-RVP specification*, section Speed grade at 1.6 GHz.
+
+================================================ =============== ===============
+figure                                           two-lane block  grade
+================================================ =============== ===============
+clk period                                       709 ps          625 ps
+stream budget outside the block, each side       280 ps of 709   280 ps of 625
+keystone input beats buffered when writes stop     2               4
+spectral latency (cycles, ns)                    6, 4.25         6, 3.75
+keystone latency from bank read (cycles, ns)     8, 5.67         8, 5.0
+keystone latency as the testbench counts it      8               9
+saturation bit after the beat moved, at most     28.5 ns         28.1 ns
+20 ns of reset in clk cycles                     28              32
+================================================ =============== ===============
+
+The grade's keystone input has a write stage, a second two-entry buffer
+behind the input skid, so a beat reaches the writer one cycle later and two
+more beats fit in before ``ks_in_tready`` falls. Flow control, framing and the
+outputs are otherwise those of the two-lane block. The read rules for EVENTS
+keep their hclk counts (9 cycles after FRAME_DONE, 12 after a STATUS read).
