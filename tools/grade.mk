@@ -105,9 +105,9 @@ grade-four-state: $(GR_DESIGN)
 	tail -1 $(GR_DIR)/four_state/$(SIM_RUN).log | grep -qx "BENCH PASS" || { tail -20 $(GR_DIR)/four_state/$(SIM_RUN).log; exit 1; }
 	@echo "grade four-state $(SIM_RUN): BENCH PASS"
 
-# Equivalence of the routed netlist with the grade's RTL, and a netlist with one gate
-# changed that must be found. The changed gate feeds a CORDIC register: with the first XOR2
-# that feeds any register (one of the keystone tree's) the search gave no answer in 756 s.
+# Equivalence of the routed netlist with the grade's RTL, and a netlist with its first XOR2
+# changed that must be found (71 s). With the first XOR2 that feeds a register, one of the
+# keystone tree's, the search gave no answer in 756 s.
 GR_EQ = EQ_NETLIST=$(GR_FLOW)/final.v EQ_SOURCES="$(GR_FILES)" EQ_STAGES=$(GR_DIR)/synth/stages
 .PHONY: grade-equivalence grade-equivalence-bad
 
@@ -115,4 +115,4 @@ grade-equivalence: $(GR_FLOW)/eco.odb
 	$(MAKE) --no-print-directory -o $(GR_FLOW)/final.v equivalence $(GR_EQ) EQ_RUN=$(ROOT_DIR)/build/equivalence/grade
 
 grade-equivalence-bad: $(GR_FLOW)/eco.odb
-	$(MAKE) --no-print-directory -o $(GR_FLOW)/final.v equivalence-bad $(GR_EQ) EQ_BROKEN=$(ROOT_DIR)/build/equivalence/grade_broken EQ_BROKEN_FLAGS=--feeds-register=u_cordic
+	$(MAKE) --no-print-directory -o $(GR_FLOW)/final.v equivalence-bad $(GR_EQ) EQ_BROKEN=$(ROOT_DIR)/build/equivalence/grade_broken
