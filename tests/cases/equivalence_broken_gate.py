@@ -2,19 +2,16 @@
 """Copy a gate-level netlist with one XOR2 turned into an XNOR2, which the equivalence check must reject.
 
 By default the first XOR2 is changed. With --feeds-register the first XOR2 whose output is a
-register's D input is changed, so that the difference shows at one compare point, and with
---feeds-register=TEXT the first one that feeds a register whose name holds TEXT.
+register's D input is changed, so that the difference shows at one compare point.
 """
 
 import re
 import sys
 
-options = [argument for argument in sys.argv[1:] if argument.startswith("--feeds-register")]
-arguments = [argument for argument in sys.argv[1:] if argument not in options]
-feeds_register = bool(options)
-register_text = options[-1].partition("=")[2] if options else ""
-if len(arguments) != 2 or any(option not in ("--feeds-register",) and not option.startswith("--feeds-register=") for option in options):
-    sys.exit("usage: equivalence_broken_gate.py [--feeds-register[=TEXT]] NETLIST BROKEN_COPY")
+arguments = [argument for argument in sys.argv[1:] if argument != "--feeds-register"]
+feeds_register = len(arguments) != len(sys.argv) - 1
+if len(arguments) != 2:
+    sys.exit("usage: equivalence_broken_gate.py [--feeds-register] NETLIST BROKEN_COPY")
 source, target = arguments
 
 with open(source) as netlist:
@@ -24,9 +21,8 @@ with open(source) as netlist:
 gate = re.compile(r"^(\s*)XOR2(x\w+_ASAP7_75t_\w+)(\s+)(\S+)", re.M)
 if feeds_register:
     register_inputs = set()
-    for cell, name, pins in re.findall(r"^\s*(S?DF\w+)\s+(\S+)\s*\((.*?)\);", text, flags=re.M | re.S):
-        if register_text in name:
-            register_inputs.update("".join(net.split()) for net in re.findall(r"\.D\s*\(([^()]*)\)", pins))
+    for cell, pins in re.findall(r"^\s*(S?DF\w+)\s+\S+\s*\((.*?)\);", text, flags=re.M | re.S):
+        register_inputs.update("".join(net.split()) for net in re.findall(r"\.D\s*\(([^()]*)\)", pins))
     candidates = (match for match in gate.finditer(text)
                   if "".join(re.search(r"\.Y\s*\(([^()]*)\)", text[match.end():text.index(";", match.end())])[1].split())
                   in register_inputs)
