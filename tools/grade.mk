@@ -56,7 +56,7 @@ grade-synth: $(GR_NETLIST)
 GR_STAGES := floorplan macros pins pdn taps scan_swap slices place scan_stitch cts route eco
 gr_script = $(if $(wildcard $(FLOW)/grade/$(1).tcl),$(FLOW)/grade/$(1).tcl,$(FLOW)/$(1).tcl)
 GR_STAGE_ENV = BUILD_DIR=$(GR_FLOW) NETLIST=$(GR_NETLIST) SDC_FILE=$(GR_SDC) SHIFT_SDC_FILE=$(GR_SHIFT_SDC) BANK_ENABLE_DELAY=0 \
-	PORT_HOLD_MARGIN=20 HOLD_SETUP_MARGIN=15
+	PORT_HOLD_MARGIN=20 HOLD_SETUP_MARGIN=15 ECO_REGISTER_SLVT_MARGIN=30
 
 $(GR_FLOW)/floorplan.odb: $(GR_NETLIST) $(call gr_script,floorplan) $(FLOW)/setup.tcl $(GR_SDC) $(GR_SHIFT_SDC)
 $(GR_FLOW)/macros.odb: $(GR_FLOW)/floorplan.odb $(call gr_script,macros) $(FLOW)/names.tcl
