@@ -142,7 +142,7 @@ CI_ONE_LANE_STEPS := one-lane-bench one-lane-bench-bad one-lane-mutants one-lane
 	one-lane-check-floorplan-bad one-lane-check-outline-bad one-lane-check-scan-bad one-lane-early one-lane-route one-lane-flow-results \
 	one-lane-flow-results-bad one-lane-equivalence one-lane-equivalence-bad
 CI_GRADE_STEPS := grade-bench grade-mutants grade-coverage grade-synth grade-place grade-checks-placed \
-	grade-check-floorplan-bad grade-check-outline-bad grade-check-scan-bad grade-early grade-route grade-flow-results \
+	grade-check-floorplan-bad grade-check-outline-bad grade-check-scan-bad grade-pins-bad grade-early grade-route grade-flow-results \
 	grade-flow-results-bad grade-equivalence grade-equivalence-bad
 CI_STOPS := synth layout route one-lane-synth one-lane-place one-lane-route grade-synth grade-place grade-route
 CI_PINNED := THREADS=6 OL_THREADS=6 GR_THREADS=6 SIGNOFF_CORES=4
@@ -389,7 +389,7 @@ grade-views-check:
 grade-early: grade-place grade-source
 	$(SIGNOFF) run $(GR_CONFIG) --early $(GR_FLOW)/place.def --out $(SIGNOFF_OUT)/grade_early -j $(SIGNOFF_CORES)
 
-grade-own-checks: grade-checks-placed grade-checks grade-vt-share grade-flow-results grade-four-state grade-scan-shift grade-idle-ratio grade-views
+grade-own-checks: grade-pins-table grade-checks-placed grade-checks grade-vt-share grade-flow-results grade-four-state grade-scan-shift grade-idle-ratio grade-views
 
 # Whole sign-off of the grade with its own checks on the same database
 grade-signoff: grade-own-checks
@@ -418,6 +418,22 @@ grade-check-scan-bad: grade-scan_stitch
 	if CHECK_INPUT=$(GR_FLOW)/bad_scan.def $(GR_CHECK) flow/check_floorplan.tcl >> $(GR_FLOW)/bad_scan.log 2>&1; then echo "scan check passed a bad input"; exit 1; fi
 	grep -q "FAIL chain 0: .* is clocked by 'hclk'" $(GR_FLOW)/bad_scan.log
 	grep -c "^FAIL" $(GR_FLOW)/bad_scan.log
+
+# The grade's pins are release 1.2's: the table must be what its generator writes from
+# release 1.2's routed DEF, and the pin stage must stop on a table that lacks a port.
+.PHONY: grade-pins-table grade-pins-bad
+grade-pins-table: saturation-gds
+	python3 flow/grade/pin_table.py $(ECO_LAYOUT)/saturation.def $(GR_DIR)/pins.tsv
+	cmp $(GR_DIR)/pins.tsv flow/grade/pins.tsv
+
+grade-pins-bad: grade-place
+	rm -rf $(GR_DIR)/bad_pins && mkdir -p $(GR_DIR)/bad_pins
+	ln -s $(GR_FLOW)/macros.odb $(GR_DIR)/bad_pins/macros.odb
+	grep -v '^ks_in_tdata\[5\]	' flow/grade/pins.tsv > $(GR_DIR)/bad_pins/pins.tsv
+	if PIN_TABLE=$(GR_DIR)/bad_pins/pins.tsv BUILD_DIR=$(GR_DIR)/bad_pins SDC_FILE=$(GR_SDC) SHIFT_SDC_FILE=$(GR_SHIFT_SDC) \
+	    $(LAYOUT) $(LAYOUT_FLAGS) flow/grade/pins.tcl > $(GR_DIR)/bad_pins/pins.out 2>&1; then \
+	    echo "pin stage passed a table without ks_in_tdata[5]"; exit 1; fi
+	grep "pins: port ks_in_tdata\[5\] has no row in the table" $(GR_DIR)/bad_pins/pins.out
 
 # The grade's flow results must fail on its own log with a setup miss written in
 .PHONY: grade-flow-results-bad

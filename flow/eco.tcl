@@ -67,6 +67,53 @@ proc eco_reroute {} {
     check_placement
 }
 
+# Faster registers at both ends of setup misses
+# The slice registers stand fixed in their columns, so repair neither moves nor resizes
+# them (a larger drive is a site wider). At 625 ps the grade's worst paths start at tap
+# registers whose outputs run some 30 um to the keystone tree's logic: an SDFHx1 in LVT
+# took 153 to 172 ps from clock to output there (run 25, tap_q[1][5][25] into lane 1's
+# tree_k3_q, -10.1 ps after repair), and the tree registers that end them take up to
+# 37 ps of setup behind a slow edge. The SLVT twin of a register has the same footprint
+# and pins, so it needs no new wires. Where ECO_REGISTER_SLVT_MARGIN is set (the grade:
+# 30 ps), every register that starts or ends a path with less setup slack than that at
+# SS in func mode takes its SLVT twin before the repair; unset, as for the released
+# blocks, none does. Hold repair follows, since a faster register's paths are shorter.
+proc faster_registers {} {
+    if {![info exists ::env(ECO_REGISTER_SLVT_MARGIN)]} {
+        return
+    }
+    set margin $::env(ECO_REGISTER_SLVT_MARGIN)
+    set names {}
+    foreach path [find_timing_paths -scenes slow -path_delay max -slack_max $margin \
+                      -group_path_count 10000 -endpoint_path_count 1] {
+        # A port's pin belongs to the top instance, whose name is empty.
+        foreach end {startpoint endpoint} {
+            set inst [[get_property $path $end] instance]
+            if {$inst ne "NULL" && [get_full_name $inst] ne ""} {
+                dict set names [get_full_name $inst] 1
+            }
+        }
+    }
+    set swapped 0
+    foreach name [dict keys $names] {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco: register $name is not in the database"
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^((?:SDF|DFF)\S+)_ASAP7_75t_(?:L|R)$} $master -> base]} {
+            set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+            if {$twin eq "NULL"} {
+                error "eco: no SLVT twin of $master"
+            }
+            $inst swapMaster $twin
+            incr swapped
+        }
+    }
+    puts "eco: [dict size $names] cells start or end paths under $margin ps, $swapped registers took their SLVT twin"
+    report_scenes eco_registers
+}
+
 if {$misses} {
     # The fillers go for the repair and come back after the detailed route. Ports that
     # lost their buffer get it back first, so that repair sees it. The setup
@@ -78,6 +125,7 @@ if {$misses} {
         buffer_port $name
     }
     repair_design_free_test -slew_margin 10 -cap_margin 10
+    faster_registers
     repair_timing -setup -setup_margin 15
     repair_timing -hold -hold_margin 5 {*}$::hold_setup_args
 

@@ -12,6 +12,13 @@ synth = "$grade/synth/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# The grade drops into the two-lane block's place in the SoC, so its ports, pins, pin
+# order and outline are those of release 1.2's routed block, which make signoff builds
+# first. Its cells and wires are its own.
+[frozen]
+start = "build/saturation/layout/saturation.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 # Modes
 [[mode]]
 name = "func"
