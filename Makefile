@@ -419,6 +419,16 @@ grade-check-scan-bad: grade-scan_stitch
 	grep -q "FAIL chain 0: .* is clocked by 'hclk'" $(GR_FLOW)/bad_scan.log
 	grep -c "^FAIL" $(GR_FLOW)/bad_scan.log
 
+# Standard-cell leakage at TT and SS and the SLVT share of the grade's routed block and of
+# release 1.2's, which the grade's record compares (flow/leakage.tcl)
+.PHONY: grade-leakage
+grade-leakage: grade-gds saturation-gds
+	for db in $(GR_FLOW)/eco.odb $(ECO_LAYOUT)/saturation.odb; do \
+	    LEAK_DB=$$db LEAK_REPORT=$$db.leakage.rpt $(LAYOUT) $(LAYOUT_FLAGS) -log $$db.leakage.log flow/leakage.tcl > /dev/null \
+	        || { tail -20 $$db.leakage.log; exit 1; }; \
+	    echo "$$db:"; cat $$db.leakage.rpt; \
+	done
+
 # The grade's pins are release 1.2's: the table must be what its generator writes from
 # release 1.2's routed DEF, and the pin stage must stop on a table that lacks a port.
 .PHONY: grade-pins-table grade-pins-bad
