@@ -1058,3 +1058,25 @@ raise in both windows and which is a larger share of idle; it stays far
 inside 15%. SLVT is a leakage budget here: the grade spends it where the
 repairs put it, and the grade's record gives the SLVT share and the leakage at
 TT and SS beside release 1.2's.
+
+Pins and closure
+~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.2's pins and pin order. The pin placer places pins
+from the netlist's connections and would move 160 of the 381 signal pins for
+the grade's netlist, so the grade's pin stage puts every pin where release
+1.2's routed DEF has it, from a table written from that DEF, and sign-off holds
+the ports, pins, pin order and outline to it.
+
+With those pins the routed block missed setup by about 10 ps on paths from
+the tap band into the keystone tree, whose ends are both slice registers,
+fixed in their columns, with some 30 um of wire to the tree logic between
+them. Repair cannot size or move those registers, and a stronger scan flop is
+a site wider than the column allows. Their SLVT twins have the same footprint
+and pins, so after routing the grade gives every register at either end of a
+path with less than 30 ps of setup slack at SS its SLVT twin, and then repairs
+as before. More setup margin in the earlier repairs, more repair rounds after
+routing, and leaving the cells of the global routes at their repaired sizes
+did not close these paths (the grade's run record gives the figures). The
+registers that change are a small part of the SLVT share, which stays well
+under the limit of 28%; the record gives it with the leakage at TT and SS.

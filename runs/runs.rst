@@ -311,6 +311,106 @@ decaps.
      - 0
      - 21,016
      - ``one_lane.rst``
+   * - 22
+     - release 1.2's RTL at 625 ps (the grade's trial), flow 6e7b031
+     - eco
+     - +8.5
+     - 0
+     - +23.3 / +9.8
+     - 21 gcell edges over the reserve
+     - 0
+     - 25,456
+     - ``grade.rst``
+   * - 23
+     - grade's RTL (keystone write stage), flow 101127c
+     - eco
+     - +8.5
+     - 0
+     - +30.5 / +9.9
+     - 69 gcell edges over the reserve
+     - 0
+     - 25,499
+     - ``grade.rst``
+   * - 24
+     - same, hold repair keeps 15 ps of setup (commit 8876064)
+     - eco
+     - +9.3
+     - 0
+     - +29.3 / +9.7
+     - 78 gcell edges over the reserve
+     - 0
+     - 25,484
+     - ``grade.rst``
+   * - 25
+     - grade's RTL, release 1.2's pins from a table
+     - eco
+     - -10.4
+     - -64
+     - not kept / +10.0
+     - not kept
+     - not kept
+     - not kept
+     - ``grade.rst``
+   * - 26
+     - same, two more repair rounds after routing
+     - eco
+     - -10.0
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - ``grade.rst``
+   * - 27
+     - same as 25, setup margin 20 ps in the tree and route repairs
+     - eco
+     - -19.5
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - ``grade.rst``
+   * - 28
+     - same as 26, no drive recovery on the global routes
+     - eco
+     - -10.1
+     - not kept
+     - +29.7 / +10.0
+     - not kept
+     - not kept
+     - not kept
+     - ``grade.rst``
+   * - 29
+     - same as 25, SLVT twins of start registers under 15 ps
+     - eco
+     - -0.7
+     - -0.7
+     - +25.5 / +9.9
+     - 22 gcell edges over the reserve
+     - 0
+     - 25,471
+     - ``grade.rst``
+   * - 30
+     - same, margin 30 ps
+     - eco
+     - -0.7
+     - -1.0
+     - +25.5 / +9.5
+     - 22 gcell edges over the reserve
+     - 0
+     - 25,471
+     - ``grade.rst``
+   * - 31
+     - same, start and end registers (commit 075b952)
+     - eco
+     - +2.9
+     - 0
+     - +22.6 / +8.2
+     - 22 gcell edges over the reserve
+     - 0
+     - 25,475
+     - ``grade.rst``
    * - 21
      - same, clean checkout of ec954ce, ``--record``
      - eco
@@ -344,7 +444,6 @@ stack centre, the K3 logic sits farther from its operands. This miss stands
 in ``signoff/pending`` as ``flow_setup`` until run 11, whose record is
 ``tap_band.rst``.
 
-
 Runs 12 and 13 are recorded in ``signoff_fourth.rst``. Run 13, built by
 ``make`` from commit 890814b, was signed off (SIGNOFF PASS) before the
 coefficient address fault was found. The file ``signoff.csv`` is generated:
@@ -374,3 +473,12 @@ checkout and from a clean checkout, with the same routed DEF
 (``one_lane.rst``). Run 21's whole sign-off run wrote the derivative's rows of
 ``signoff.csv``. The area column counts macros, as from run 15 on.
 
+Runs 22 to 24 are the 1.6 GHz grade's layouts at 625 ps (``grade.rst``): the
+trial of release 1.2's RTL, whose sign-off failed on the port skew of the
+bank gate enable registers, the grade's own RTL with the keystone write stage,
+and the same with hold repair that keeps 15 ps of setup. Runs 25 to 31 put
+release 1.2's pins on the grade, tried three ways at the setup miss that
+followed, and closed it with the SLVT twins of the registers at the ends of
+the missing paths. Where a figure of runs 25 to 27 is given as not kept, its
+logs went with the machine that made them. The area column counts macros, as
+from run 15 on.
