@@ -452,3 +452,118 @@ clk's insertion delay as 206.9 to 323.3 ps at SS and 127.5 to 201.7 ps at FF,
 and hclk's as 80.0 to 88.5 ps and 48.6 to 54.3 ps. Sign-off's mean register
 arrival on run 21 is 305.7 ps (clk) and 106.8 ps (hclk) at SS, and 188.4 ps
 and 61.2 ps at FF.
+
+Speed grade at 1.6 GHz
+----------------------
+
+The grade (level ``windermere_1600``) is the two-lane block with release
+1.2's function, closed with ``clk`` at 625 ps for the SoC's premium variant.
+It drops into the two-lane block's place: the SoC's floorplan does not change.
+Its plan is *Windermere-RVP specification*, section Speed grade at 1.6 GHz,
+and its ports and cycle figures are in *Windermere-RVP interface*, section
+Speed grade at 1.6 GHz. The figures below come from run 31, the grade's first
+whole sign-off run (``make grade-signoff``), unless a row names another run.
+
+What is equal
+~~~~~~~~~~~~~
+
+==========================  ==================================================
+item                        grade against the two-lane block (release 1.2)
+==========================  ==================================================
+outline                     equal: 164.646 x 244.890 um, 40,320 um2
+                            (sign-off's ``frozen`` check and its goal)
+pins and pin order          equal: every signal pin at release 1.2's place,
+                            layer and shape, in the same order (``frozen``;
+                            the grade's pin stage takes them from a table
+                            that ``make grade-pins-table`` checks against
+                            release 1.2's routed DEF)
+ports, clocks, resets       equal: 381 signal ports, ``clk`` and ``hclk``,
+                            ``rst_n`` and ``hresetn``, 8 scan chains
+macros                      equal: 16 window banks and 4 coefficient macros at
+                            the same places and orientations
+supplies and layers         equal: the same grid and M9 supply pins, signals
+                            on M1 to M7
+cell name in the views      equal: ``windermere``
+==========================  ==================================================
+
+The macro placements, the supply pins and the supply grid's wiring were
+compared line for line between run 31's routed DEF and release 1.2's, and are
+the same.
+
+What differs
+~~~~~~~~~~~~
+
+=========================================  =======================  =======================
+figure                                     grade (run 31)           two-lane (release 1.2)
+=========================================  =======================  =======================
+``clk`` period                             625 ps                   709 ps
+mean clk register arrival, SS / FF         334.7 / 199.6 ps         337.3 / 203.6 ps (run 19)
+mean hclk register arrival, SS / FF        112.2 / 63.9 ps          112.1 / 63.6 ps (run 19)
+port skew at clk port registers, SS        15.2 ps (at most 31.25)  29.5 ps (at most 35.5)
+clock slew at TT                           32.6 ps                  37.1 ps
+power on the full-load window at TT        167.4 mW (89.9 in SRAMs) 148.5 mW (83.9 in SRAMs)
+idle ratio (own check)                     8.99%                    8.86%
+standard cells, full load / idle, TT       78.319 / 7.040 mW        65.292 / 5.786 mW
+static IR drop, worse rail                 2.18% (15.3 mV)          1.67%
+spectral latency                           6 cycles, 3.75 ns        6 cycles, 4.25 ns
+keystone latency (bench)                   9 cycles, 5.63 ns        8 cycles, 5.67 ns
+512-sample chirp, each pass                256 cycles, 160.0 ns     256 cycles, 181.5 ns
+SLVT share, leakage at TT and SS           12.6%, 0.162, 1.177 mW   7.5%, 0.091, 0.746 mW
+=========================================  =======================  =======================
+
+The two-lane figures are release 1.2's (run 20) unless marked run 19. The
+power figures are sign-off's estimates with the SRAMs at the specification's
+macro power; the standard-cell figures and the idle ratio come from the
+project's own check (``make grade-idle-ratio``, sustained workload at 625
+ps), and leakage from ``make grade-leakage``. The keystone figure is the
+bench's count from the edge that accepts a chirp's last input beat, which
+holds one more cycle for the grade's write stage (see the specification's
+grade section, Pipelines).
+
+Port timing at 625 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+The stream budgets stay at 280 ps and the AHB-Lite budgets at 1.25 ns. The
+views of run 31, read back by ``make grade-views-check`` as described in
+section Reading the views back with the grade's period, give (in ps):
+
+======  ============  =====  ======================  ======  ======  =======  ======  ======  =====  ===========
+corner  ports         timed  worst port              figure  budget  arrival  period  margin  hold   hold margin
+======  ============  =====  ======================  ======  ======  =======  ======  ======  =====  ===========
+SS      stream in     136    ``spec_in_tvalid``      -62.9   280     334.7    625     73.2    244.9  89.8
+SS      stream out    136    ``spec_out_tdata[16]``  605.6   280     334.7    625     74.1    453.5  118.8
+SS      AHB-Lite in   52     ``ahb_haddr[11]``       620.4   1250    112.2    2500    517.5   48.7   63.5
+SS      AHB-Lite out  35     ``ahb_hreadyout``       411.9   1250    112.2    2500    950.3   239.0  126.8
+FF      stream in     136    ``spec_in_tuser``       -43.9   280     199.6    625     189.3   153.4  46.2
+FF      stream out    136    ``spec_out_tdata[59]``  353.4   280     199.6    625     191.2   261.0  61.4
+FF      AHB-Lite in   52     ``ahb_haddr[11]``       280.8   1250    63.9     2500    905.3   31.2   32.6
+FF      AHB-Lite out  35     ``ahb_hreadyout``       205.8   1250    63.9     2500    1108.1  128.3  64.5
+======  ============  =====  ======================  ======  ======  =======  ======  ======  =====  ===========
+
+A negative setup figure means that the model wants the input that long after
+the edge at the block's clock driver. Every stream margin is above the 25 ps
+of setup uncertainty and every hold margin above 8 ps. The models give clk's
+insertion delay as 199.8 to 341.2 ps at SS and 122.1 to 205.6 ps at FF, and
+hclk's as 76.2 to 86.5 ps and 48.0 to 54.8 ps.
+
+Views
+~~~~~
+
+Each view is built by make from the committed files, into ``build/grade``:
+
+==============================  ==================================  =========================================
+file                            make target                         contents
+==============================  ==================================  =========================================
+``flow/final.gds``              ``make grade-gds``                  layout with cell and SRAM layouts merged
+``views/windermere.lef``        ``make grade-views``                abstract
+``views/windermere_SS.lib``     ``make grade-views``                timing model at SS (own session)
+``views/windermere_FF.lib``     ``make grade-views``                timing model at FF (own session)
+``views/final.v``               ``make grade-views``                post-route netlist
+``views/windermere.spef``       ``make grade-views``                extracted wires
+``views/windermere_1600_*.sdc`` ``make grade-views``                functional and shift constraints at 625 ps
+==============================  ==================================  =========================================
+
+``make grade-views-check`` reads them back against run 31's sign-off report:
+the LEF (SIZE 164.646 x 244.89, 381 signal pins), the GDS (the same sha256 as
+the layout and sign-off's input), the netlist (84,144 instances, none
+unresolved, 381 ports) and both Liberty models passed.

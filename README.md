@@ -29,30 +29,32 @@ over the west columns.
 
 | target | limit | release 1.2, two lanes | release 1.3, one lane | 1.6 GHz grade |
 |---|---|---|---|---|
-| clk period | 709 ps (625 ps for the grade) | 709 ps | 709 ps | open |
-| setup slack at SS, 5% OCV | >= 0 | +16.4 ps func, +458.0 ps shift | +18.5 ps func, +449.5 ps shift | open |
-| hold slack at FF and SS | >= 0 | +9.0 ps at FF, +30.1 ps at SS | +10.0 ps at FF, +26.6 ps at SS | open |
-| SLVT share of cells (own check) | at most 28% | 7.5% (`tests/vt_share.py`) | 5.2% (`make one-lane-vt-share`) | open |
-| idle ratio, standard-cell idle over full-load power at TT (own check) | at most 15% | 8.86% (5.786 of 65.292 mW, `make saturation-idle-ratio`) | 12.92% (5.504 of 42.611 mW, `make one-lane-idle-ratio`) | open |
-| static IR drop, worse rail (estimate) | at most 3% | 1.67% | 1.44% | open |
-| power on the full-load window at TT (estimate) | | 148.5 mW (83.9 mW in the SRAMs) | 116.0 mW (73.7 mW in the SRAMs) | open |
-| port skew at port registers (clk, SS) | at most 35.5 ps | 29.5 ps | 27.4 ps | open |
-| clock latency at SS, clock slew at TT | | 337 ps, 37.1 ps | 306 ps, 31.0 ps | open |
-| die area (fixed outline, sign-off goal) | at most 40,321 um2 at two lanes, 34,043 um2 at one | 40,320 um2 (164.646 x 244.89 um) | 34,042.8 um2 (151.362 x 224.910 um) | open |
-| utilization | 62% at the floorplan | 65.2% routed | 64.8% routed | open |
-| cells (synthesis, sign-off) | about 85,000 at two lanes, about 50,000 (ceiling 100,000) at one | 70,040 synthesized (70,020 as sign-off counts them), 83,294 placed after routing | 50,006 synthesized with the macros (49,886 as sign-off counts them), 59,220 placed | open |
-| latency, spectral and keystone (bench `workload`) | at most 8 and 12 cycles | 6 and 8 | 7 and 9 | open |
-| cycles per 512-sample chirp, each pass (bench `workload`) | at most 256 at two lanes, 512 at one | 256 and 256 | 512 and 512 | open |
-| slice registers within one site, one column per slice (own check) | all | 3,412 in 94 columns, none moved (`flow/slices_check.tcl` on the routed database) | 2,218 in 55 columns, none moved (`make one-lane-checks`) | open |
-| scan shift through all 8 chains (own check) | pass | pass | pass (7 clk chains of 1,440 to 1,441 flops, hclk 696) | open |
-| no unknown control output after reset (own check) | pass | pass | pass (`make one-lane-four-state`) | open |
-| DRC, LVS, router violations | clean | clean, clean, 0 | clean, clean, 0 | open |
-| coverage (lines, branches) | at least 90% | 100%, 99.7% of the patched RTL | 100%, 99.7% | open |
-| mutants (all, control) | 26 of 30, 14 of 20 | 100% of both draws (96.7% and 95.0% by the main bench alone) | 30 of 30, 20 of 20 (29 and 19 by the main bench alone) | open |
-| planted fault | caught | caught | caught | open |
+| clk period | 709 ps (625 ps for the grade) | 709 ps | 709 ps | 625 ps |
+| setup slack at SS, 5% OCV | >= 0 | +16.4 ps func, +458.0 ps shift | +18.5 ps func, +449.5 ps shift | +12.1 ps func, +351.1 ps shift |
+| hold slack at FF and SS | >= 0 | +9.0 ps at FF, +30.1 ps at SS | +10.0 ps at FF, +26.6 ps at SS | +8.0 ps at FF, +22.2 ps at SS |
+| SLVT share of cells (own check) | at most 28% | 7.5% (`tests/vt_share.py`) | 5.2% (`make one-lane-vt-share`) | 12.6% (`make grade-vt-share`); leakage 0.162 mW at TT, 1.177 mW at SS against 0.091 and 0.746 (`make grade-leakage`) |
+| idle ratio, standard-cell idle over full-load power at TT (own check) | at most 15% | 8.86% (5.786 of 65.292 mW, `make saturation-idle-ratio`) | 12.92% (5.504 of 42.611 mW, `make one-lane-idle-ratio`) | 8.99% (7.040 of 78.319 mW, `make grade-idle-ratio`) |
+| static IR drop, worse rail (estimate) | at most 3% | 1.67% | 1.44% | 2.18% |
+| power on the full-load window at TT (estimate) | | 148.5 mW (83.9 mW in the SRAMs) | 116.0 mW (73.7 mW in the SRAMs) | 167.4 mW (89.9 mW in the SRAMs) |
+| port skew at port registers (clk, SS) | at most 35.5 ps (31.25 ps for the grade) | 29.5 ps | 27.4 ps | 15.2 ps |
+| clock latency at SS, clock slew at TT | | 337 ps, 37.1 ps | 306 ps, 31.0 ps | 335 ps, 32.6 ps |
+| die area (fixed outline, sign-off goal) | at most 40,321 um2 at two lanes, 34,043 um2 at one | 40,320 um2 (164.646 x 244.89 um) | 34,042.8 um2 (151.362 x 224.910 um) | 40,320 um2, outline, pins and pin order as release 1.2's (`frozen`) |
+| utilization | 62% at the floorplan | 65.2% routed | 64.8% routed | 66% routed |
+| cells (synthesis, sign-off) | about 85,000 at two lanes, about 50,000 (ceiling 100,000) at one | 70,040 synthesized (70,020 as sign-off counts them), 83,294 placed after routing | 50,006 synthesized with the macros (49,886 as sign-off counts them), 59,220 placed | 69,701 synthesized, 84,124 placed after routing |
+| latency, spectral and keystone (bench `workload`) | at most 8 and 12 cycles | 6 and 8 | 7 and 9 | 6 and 9 |
+| cycles per 512-sample chirp, each pass (bench `workload`) | at most 256 at two lanes, 512 at one | 256 and 256 | 512 and 512 | 256 and 256 |
+| slice registers within one site, one column per slice (own check) | all | 3,412 in 94 columns, none moved (`flow/slices_check.tcl` on the routed database) | 2,218 in 55 columns, none moved (`make one-lane-checks`) | 3,412 in 94 columns, none moved (`make grade-checks`) |
+| scan shift through all 8 chains (own check) | pass | pass | pass (7 clk chains of 1,440 to 1,441 flops, hclk 696) | pass (7 clk chains of 1,840 to 1,841 flops, hclk 696) |
+| no unknown control output after reset (own check) | pass | pass | pass (`make one-lane-four-state`) | pass (`make grade-four-state`) |
+| DRC, LVS, router violations | clean | clean, clean, 0 | clean, clean, 0 | clean, clean, 0 |
+| coverage (lines, branches) | at least 90% | 100%, 99.7% of the patched RTL | 100%, 99.7% | 100%, 99.7% |
+| mutants (all, control) | 26 of 30, 14 of 20 | 100% of both draws (96.7% and 95.0% by the main bench alone) | 30 of 30, 20 of 20 (29 and 19 by the main bench alone) | 100% of both draws (96.7% and 95.0% by the main bench alone) |
+| planted fault | caught | caught | caught | caught (every bank gate held open) |
 
 Release 1.2's column is run 20 and its whole sign-off run (`windermere-eco`), from the record run
-on commit 90ff6ec, and release 1.3's is run 21, from a clean checkout of commit ec954ce. The later
+on commit 90ff6ec, and release 1.3's is run 21, from a clean checkout of commit ec954ce. The
+grade's is run 31 and its whole sign-off run in the working checkout at commit 075b952, which
+failed only `record` for want of a row in `runs/signoff.csv`. The later
 record and release runs rebuilt both routed DEFs byte for byte and gave the same figures. Unmarked
 figures are sign-off's, and the estimates take the SRAM power from the specification. The block is
 flat, so sign-off's timing is its whole timing.
@@ -127,13 +129,15 @@ list. A failed synthesis, placement or routing stops its list.
   coverage, synthesis, layout through placement, floorplan and scan checks on the stitched block,
   the early sign-off run, routing and post-route repair with the two-lane failure rules and the
   flow-results check, and equivalence with its RTL.
-- 1.6 GHz grade: the one-lane list on `windermere_1600`, without the swapped-halves workload.
+- 1.6 GHz grade: the one-lane list on `windermere_1600`, without the swapped-halves workload, with
+  the pin stage on a table that lacks a port.
 
 Each of the project's own checks also runs on a failing case: for the ECO a mutant under the
 patched bench, a cone naming a missing register and a changed gate, for the derivative its
 workload with the crossbar's sample halves swapped, and for the derivative and the grade a stream
 pin moved south, an outline one row taller, two flops that trade chains, a routed log with a setup
-miss and a changed gate. Sign-off's own checks get none. The summary line names any failed step.
+miss and a changed gate, and for the grade a pin table without `ks_in_tdata[5]`. Sign-off's own
+checks get none. The summary line names any failed step.
 `.ci/run` installs the Debian packages it calls when they are missing, and stops with a message
 when the sign-off command or a tool of tools/README.rst is absent. A fresh clone of commit d28f13f
 (release 1.3) with an empty HOME passed it in 27.8 minutes (54 steps, 0 failed), while the release
