@@ -250,12 +250,12 @@ were fixed in the plan, and R5-1 also in the RTL and the flow.
      - high
      - Seven of the sixteen bank gate enable registers, clocked through their own delay buffer (28.9 ps), stand 32.0 to 41.4 ps after the mean clock arrival at SS against the 31.25 ps that sign-off allows at port registers, and their paths from ``ks_in_tvalid`` keep only 11 to 13 ps, so the buffer can neither stay nor go.
      - A write stage between the input skid and the writer (``eco/grade/rtl.patch``), so that the bank and writer gates open from registers alone, and no delay buffers in the grade's tree stage. The bench's keystone latency becomes 9 cycles.
-     - sign-off's ``clocks`` check: run 22 failed it (41.2 ps), run 23 passed it (port skew 10.8 ps); bench run ``workload`` (keystone latency 9, chirp cycles 256), ``short_frames``, ``core_reset``; idle ratio on run 23 (9.47%)
+     - sign-off's ``clocks`` check: run 22 failed it (41.2 ps), run 23 passed it (port skew 10.8 ps), and so did run 31, the grade's closed layout (15.2 ps); bench run ``workload`` (keystone latency 9, chirp cycles 256), ``short_frames``, ``core_reset``; idle ratio on run 23 (9.47%) and run 31 (8.99%)
    * - R5-2
      - low
      - The plan gave 320 ps for a stream path inside the block, leaving out the 5% derates on the whole insertion delay of both clocks, which port paths do not get back (about 35 ps).
      - The budget table gives about 285 ps after derates and says why.
-     - sign-off's ``slack`` check on run 23 (input ports the worst setup paths at SS)
+     - sign-off's ``slack`` check on run 23 (input ports the worst setup paths at SS) and on run 31 (+12.1 ps at SS); the read-back of run 31's views (stream inputs with 73.2 ps of margin at SS)
    * - R5-3
      - low
      - With a write stage the bench's keystone rule (three cycles subtracted) counts one cycle more, and the keystone tree re-cut in reserve claimed a new stage and a buffer entry for room that the credit count already guarantees.
@@ -265,12 +265,12 @@ were fixed in the plan, and R5-1 also in the RTL and the flow.
      - low
      - A 16-stage CORDIC with a 32-entry phasor store would wrap the 5-bit counts, 4-bit pointers and 5-bit frame count with one-beat frames.
      - The reserve re-cut lists 6-bit counts, 5-bit pointers and a 6-bit frame count.
-     - not built: the CORDIC closed without it (run 23), so no test covers the reserve
+     - not built: the CORDIC closed without it (runs 23 and 31), so no test covers the reserve
    * - R5-5
      - low
      - A registered frame-queue push would let a second one-beat frame overfill the queue, and an abort right after a frame start would let the aborted set land after the flush.
      - The reserve re-cut counts the pending push towards the full flag and clears it on an abort.
-     - not built: the frame queue closed without it (run 23), so no test covers the reserve
+     - not built: the frame queue closed without it (runs 23 and 31), so no test covers the reserve
    * - R5-6
      - low
      - The interface description gave only the 709 ps figures (clock, the stream budget's share of the cycle, the 28.5 ns saturation bound).
