@@ -139,12 +139,10 @@ pin moved south, an outline one row taller, two flops that trade chains, a route
 miss and a changed gate, and for the grade a pin table without `ks_in_tdata[5]`. Sign-off's own
 checks get none. The summary line names any failed step.
 `.ci/run` installs the Debian packages it calls when they are missing, and stops with a message
-when the sign-off command or a tool of tools/README.rst is absent. A fresh clone of commit d28f13f
-(release 1.3) with an empty HOME passed it in 27.8 minutes (54 steps, 0 failed), while the release
-run of the same commit ran beside it on the machine; on an otherwise idle machine a fresh clone of
-commit 5bc55bc had passed the same 54 steps in 23.9 minutes (38 of the two-lane list, which
-finished last, and 16 of the one-lane list, about 19 minutes beside it). The time with the grade's
-list is given in runs/release.rst once measured.
+when the sign-off command or a tool of tools/README.rst is absent. With the grade's list, a fresh clone of
+commit dd2f44d with an empty HOME passed it in 32.5 minutes (70 steps, 0 failed: 38 two-lane, 16
+one-lane and 16 grade), while the record run of release 1.4 ran beside it on the machine. Without
+the grade's list, commit 5bc55bc had passed 54 steps in 23.9 minutes on an otherwise idle machine.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the own checks, writes the
 hand-off views (`make views`: GDS, LEF, Liberty at SS and FF, post-route netlist, SPEF and SDC in
