@@ -288,3 +288,14 @@ grade's SLVT cells; run 24, without them and with tool-placed pins, had
 0.1314 mW at TT and 1.010 mW at SS with a share of 12.1%. The idle ratio
 holds the leakage in both windows and stays at 8.99%.
 
+
+Picture
+-------
+
+.. image:: grade_layout.png
+   :width: 240
+
+Run 31's routed block, written by ``make grade-image`` (0.1 um a pixel, scaled
+to 800 pixels high by ``flow/image_scale.py``). Floorplan and macro places are
+the two-lane block's; the keystone lanes fill the spine between the inner two
+bank columns, and the spectral pass the west side.
