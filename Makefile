@@ -433,6 +433,7 @@ grade-leakage: grade-gds saturation-gds
 # release 1.2's routed DEF, and the pin stage must stop on a table that lacks a port.
 .PHONY: grade-pins-table grade-pins-bad
 grade-pins-table: saturation-gds
+	mkdir -p $(GR_DIR)
 	python3 flow/grade/pin_table.py $(ECO_LAYOUT)/saturation.def $(GR_DIR)/pins.tsv
 	cmp $(GR_DIR)/pins.tsv flow/grade/pins.tsv
 
