@@ -414,3 +414,29 @@ ratio 8.83%, 8.86% and 12.92%; SLVT 7.5%, 7.5% and 5.2%; slices none moved;
 scan shift SCAN PASS and four-state BENCH PASS on each), and the read-back
 passed all five views of each of the three sets (15 views). ``signoff/pending``
 is empty.
+
+
+Release 1.4: the record runs
+----------------------------
+
+Release 1.4 adds the 1.6 GHz grade (level ``windermere_1600``, run 31's
+flow) beside releases 1.1 to 1.3, which stay as they are. Its record is
+``grade.rst``.
+
+The first record run, ``make signoff SIGNOFF_FLAGS=--record`` on a fresh
+clone of commit 075b952 beside the locked files, into an empty build folder,
+passed the three released configurations and stopped in the grade's own
+checks after 146 minutes (CI ran beside it for 32 of them)::
+
+    SIGNOFF PASS windermere: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS windermere-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS windermere_one_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    FileNotFoundError: [Errno 2] No such file or directory: '/work/rec26/build/grade/pins.tsv'
+    make[1]: *** [Makefile:426: grade-pins-table] Error 1
+
+The pin table check wrote into the grade's build folder before any step had
+made it; in the working checkout the folder already stood. ``make
+grade-pins-table`` now makes it first (commit aedb671). The three routed DEFs
+of that run had their recorded sha256 (``66b2391a...``, ``cdef872b...``,
+``d1637149...``), and ``signoff.csv`` was left unchanged. The grade has no
+row from it.
