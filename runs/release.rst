@@ -440,3 +440,34 @@ grade-pins-table`` now makes it first (commit aedb671). The three routed DEFs
 of that run had their recorded sha256 (``66b2391a...``, ``cdef872b...``,
 ``d1637149...``), and ``signoff.csv`` was left unchanged. The grade has no
 row from it.
+
+The second record run, ``make signoff SIGNOFF_FLAGS=--record`` on a fresh
+clone of commit aedb671 beside the locked files, into an empty build folder,
+built all four layouts, ran the project's own checks on each, wrote and read
+back all four sets of views and ran the four whole sign-off runs. It took 191
+minutes (3:11:12 wall clock) and passed all four::
+
+    SIGNOFF PASS windermere: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS windermere-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS windermere_one_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS windermere_1600: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The four routed DEFs::
+
+    66b2391a272000c7e9ba0f2095a61256b7f0ffd00245b67ea8b87b51e2954e1e  build/flow/final.def
+    cdef872b459c68d540abd3a31e80a5950ef9728bc31ccd68ce94bfce9a516e7c  build/saturation/layout/saturation.def
+    d1637149a13d20e5a4be1839e30a07a64e0d77899f79068ed47d957c5c72550e  build/one_lane/flow/final.def
+    7369b5a14c358129ebcd640ce5f8c39528dd3b51445d086e50eda49c96e2882c  build/grade/flow/final.def
+
+The first three are the recorded ones, and the grade's is run 31's, as built
+in the working checkout and in a clean clone at 4 layout threads. The run
+wrote the grade's rows of ``signoff.csv`` and left the other rows as they
+were. The grade's sign-off figures are run 31's (``grade.rst``): setup +12.1
+ps at SS, hold +8.0 ps at FF, 167.4 mW, cell area 12,574.5 um2, die area
+40,320.2 um2 with outline, pins and pin order held to release 1.2's, and its
+own checks passed (idle ratio 8.99%, SLVT 12.6%, slices none moved, scan shift
+and four-state run, all five views read back).
+
+Release 1.4 is the commit that adds these rows. Its release run, ``make
+signoff SIGNOFF_FLAGS=--release`` on a clean checkout of it, has not been made
+yet.

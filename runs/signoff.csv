@@ -41,6 +41,27 @@ windermere-eco,setup_slack_ns,0.016364
 windermere-eco,synth_cells,70020
 windermere-eco,timed_endpoints,57160
 windermere-eco,wire_length_um,656452
+windermere_1600,bench_idle_end_ns,13010.9
+windermere_1600,bench_idle_start_ns,10910.9
+windermere_1600,bench_keystone_chirp_cycles,256
+windermere_1600,bench_keystone_latency_cycles,9
+windermere_1600,bench_load_end_ns,9859.4
+windermere_1600,bench_load_start_ns,5067.5
+windermere_1600,bench_spectral_chirp_cycles,256
+windermere_1600,bench_spectral_latency_cycles,6
+windermere_1600,cell_area_um2,12574.5
+windermere_1600,core_area_um2,38569.6
+windermere_1600,die_area_um2,40320.2
+windermere_1600,excepted_endpoints,1624
+windermere_1600,exceptions,20
+windermere_1600,hold_slack_ns,0.008026
+windermere_1600,max_delays_ns,2.5
+windermere_1600,period_ns,0.625
+windermere_1600,power_mw,167.435
+windermere_1600,setup_slack_ns,0.012134
+windermere_1600,synth_cells,69701
+windermere_1600,timed_endpoints,57712
+windermere_1600,wire_length_um,664290
 windermere_one_lane,bench_idle_end_ns,21550.4
 windermere_one_lane,bench_idle_start_ns,19450.4
 windermere_one_lane,bench_keystone_chirp_cycles,512
