@@ -468,6 +468,6 @@ ps at SS, hold +8.0 ps at FF, 167.4 mW, cell area 12,574.5 um2, die area
 own checks passed (idle ratio 8.99%, SLVT 12.6%, slices none moved, scan shift
 and four-state run, all five views read back).
 
-Release 1.4 is the commit that adds these rows. Its release run, ``make
+Release 1.4 is commit e16af7c, which adds these rows. Its release run, ``make
 signoff SIGNOFF_FLAGS=--release`` on a clean checkout of it, has not been made
 yet.

@@ -15,8 +15,8 @@ RTL:
   1.2's function on an outline of its own. Release 1.3 (run 21) is its signed-off layout, under
   locked limits that hold its outline.
 - `windermere_1600`, the two-lane block at a 1.6 GHz speed grade (clk at 625 ps) with release
-  1.2's function and the two-lane outline, pins and macros. Its layout is being closed and is not
-  signed off yet.
+  1.2's function and the two-lane outline, pins and macros. Release 1.4 (run 31) is its
+  signed-off layout by the record run; its release run is still to be made.
 
 <img src="doc/layout.png" alt="Routed layout" width="240">
 
@@ -53,17 +53,19 @@ over the west columns.
 
 Release 1.2's column is run 20 and its whole sign-off run (`windermere-eco`), from the record run
 on commit 90ff6ec, and release 1.3's is run 21, from a clean checkout of commit ec954ce. The
-grade's is run 31 and its whole sign-off run in the working checkout at commit 075b952, which
-failed only `record` for want of a row in `runs/signoff.csv`. The later
+grade's is run 31, from the record run of release 1.4 on a clean checkout of commit aedb671
+(SIGNOFF PASS, 30 passed). The later
 record and release runs rebuilt both routed DEFs byte for byte and gave the same figures. Unmarked
 figures are sign-off's, and the estimates take the SRAM power from the specification. The block is
 flat, so sign-off's timing is its whole timing.
 
 ## Status
 
-Nothing fails sign-off at either size. Releases 1.2 and 1.3 are closed through the whole sign-off,
-the project's own checks and the hand-off views with their read-back, and release 1.3 also through
-the review of its plan and its die area judged as a goal. Open at two lanes:
+Nothing fails sign-off in any configuration. Releases 1.2 and 1.3 are closed through the whole
+sign-off, the project's own checks and the hand-off views with their read-back, and release 1.3 also
+through the review of its plan and its die area judged as a goal. Release 1.4, the grade, passed the
+same in its record run, with outline, pins and pin order held to release 1.2's; its release run is
+still to be made. Open at two lanes:
 
 - Two targets of release 1.1 are missed: cell area is 12,208.5 um2 (run 20: 12,253.9), 1.43% below
   release 1.0 against the 3% aimed at, and the idle ratio is 8.83% (run 20: 8.86%) against release
@@ -96,11 +98,21 @@ Open at one lane, and at both sizes:
   typical-only views. The views' port hold figures are read against sign-off's mean register
   arrival, which the Liberty models do not hold (see [doc/integration.rst](doc/integration.rst)).
 
-The 1.6 GHz grade is not signed off yet.
+Open at the 1.6 GHz grade:
+
+- Release 1.4 is recorded (SIGNOFF PASS for all four configurations on a clean checkout), but its
+  release run with the release bars has not been made yet.
+- Sign-off reads +12.1 ps of setup at SS where the flow's own timer reads +2.9 ps on the same
+  tap-to-keystone-tree paths; where the two part was not traced.
+- Hold at FF is +8.0 ps, and standard-cell leakage is 77% (TT) and 58% (SS) above release 1.2's,
+  mostly from the 1,349 registers that take their SLVT twin at the ends of the tap-to-tree paths.
+- The reserve re-cuts of the plan (CORDIC, frame queue, keystone tree) are not built, so no test
+  covers them.
 
 ## Releases
 
-Release 1.3 is commit d28f13f (`windermere_one_lane`, run 21), release 1.2 is commit 8ea4391
+Release 1.4 is commit e16af7c (`windermere_1600`, run 31; recorded, release run still to be made),
+release 1.3 is commit d28f13f (`windermere_one_lane`, run 21), release 1.2 is commit 8ea4391
 (`windermere-eco`, run 20, the saturation ECO on run 19), release 1.1 is e5277d8 (run 19, which
 `make` still builds) and release 1.0 is 77b219c (run 14). The history of each release, its record
 and release runs and the sha256 of every routed DEF are in [runs/release.rst](runs/release.rst).
@@ -141,7 +153,7 @@ checks get none. The summary line names any failed step.
 `.ci/run` installs the Debian packages it calls when they are missing, and stops with a message
 when the sign-off command or a tool of tools/README.rst is absent. With the grade's list, a fresh clone of
 commit dd2f44d with an empty HOME passed it in 32.5 minutes (70 steps, 0 failed: 38 two-lane, 16
-one-lane and 16 grade), while the record run of release 1.4 ran beside it on the machine. Without
+one-lane and 16 grade), while the first record run of release 1.4 ran beside it on the machine. Without
 the grade's list, commit 5bc55bc had passed 54 steps in 23.9 minutes on an otherwise idle machine.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, runs the own checks, writes the
