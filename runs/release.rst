@@ -431,7 +431,7 @@ checks after 146 minutes (CI ran beside it for 32 of them)::
     SIGNOFF PASS windermere: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS windermere-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
     SIGNOFF PASS windermere_one_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-    FileNotFoundError: [Errno 2] No such file or directory: '/work/rec26/build/grade/pins.tsv'
+    FileNotFoundError: [Errno 2] No such file or directory: 'build/grade/pins.tsv'
     make[1]: *** [Makefile:426: grade-pins-table] Error 1
 
 The pin table check wrote into the grade's build folder before any step had
