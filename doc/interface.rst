@@ -91,7 +91,8 @@ AHB-Lite
 
 The slave supports single 32-bit transfers (``ahb_hsize`` = 2, word aligned).
 Any other size, or an address outside the map, gets a two-cycle ERROR response
-and changes nothing. IDLE and BUSY transfers get an OKAY response with no wait.
+and changes nothing. A write to STATUS is ignored with an OKAY response and no
+wait state. IDLE and BUSY transfers get an OKAY response with no wait.
 A SEQ transfer is served as a NONSEQ one, since the slave has no burst port.
 ``ahb_hrdata`` is loaded on every transfer and is meaningful only in the
 OKAY response of a read.
@@ -136,9 +137,16 @@ offset name            access reset        fields
 ====== =============== ====== ============ ===================================================
 
 STATUS.SP_BUSY and KS_BUSY are set while the pass is inside a frame or has
-beats in flight. STATUS.CORE_IN_RESET is set while the core is in reset, as
-the fabric side sees it (it is set after ``hresetn`` until the core's state is
-known). Each EVENTS bit is set by its event and cleared by writing 1 to it.
+beats in flight. KS_BUSY also counts beats held at the keystone input,
+including beats that a hunting pass will discard and the first beats of a
+frame that wait for a set or for room. SP_BUSY does not count beats that a
+hunting pass discards. Both bits reach STATUS through a two-flop synchronizer,
+so a read shows the pass as it was 2 to 3 hclk cycles plus 2 clk cycles before
+its address phase ends. STATUS.CORE_IN_RESET is set while the core is in
+reset, as the fabric side sees it (it is set after ``hresetn`` until the core's
+state is known). It is set from the second hclk edge after ``rst_n`` falls and
+clears at most 5 hclk cycles after ``rst_n`` rises. Each EVENTS bit is set by
+its event and cleared by writing 1 to it.
 ``irq`` is high while any EVENTS bit and its IRQ_ENABLE bit are both set.
 
 SP_FRAME_DONE and KS_FRAME_DONE are set when the last beat of a frame (the
@@ -163,8 +171,9 @@ and KS_SATURATION likewise at ``ks_out``. A beat is judged when it moves, not
 when it is computed:
 
 - A beat held by back-pressure sets nothing until it moves.
-- After an abort, beats already accepted still finish at the output, and each
-  that holds a saturated sample sets the bit as it moves.
+- After an abort, the beats that still finish at the output (see
+  *Windermere-RVP specification*, section Enables and aborts) are judged as
+  they move, and each that holds a saturated sample sets the bit.
 - A core reset clears the beats in flight, which then never move and set
   nothing. Bits already set in EVENTS stay set, because EVENTS is on the fabric
   side. The reset also clears the toggles and pending flags of the crossing, so
@@ -187,6 +196,16 @@ unacknowledged waits in a pending flag, and several such beats merge into one
 flip. The bit is therefore set at an hclk edge no earlier than 3 hclk cycles
 and no later than 10 hclk cycles plus 5 clk cycles after the clk edge at which
 the beat moved, which is 28.5 ns at the specified clocks.
+
+Every core event has this bound, counted from the clk edge at which the core
+detects the event. For FRAME_DONE and the saturation bits that is the edge at
+which the beat moves. SP_FRAMING_ERROR counts from the edge that takes the
+misframed spectral beat, KS_FRAMING_ERROR from the edge at which the keystone
+writer takes the misframed beat, and KS_RANGE_ERROR from the edge at which the
+reader issues a beat with a tap outside the window (at one lane, the second of
+its two issues). The two events of the fabric side have fixed edges.
+CORE_RESET is set at the third hclk edge after ``rst_n`` falls, and
+COEF_ACCESS_ERROR at the edge that starts the access's ERROR response.
 
 Events of different kinds travel on different toggles, so their order at the
 fabric need not be the order in the core. For the last beat of a frame,
@@ -226,8 +245,10 @@ Commit
 A write of 1 to COMMIT[0] copies the shadow set into a holding register and
 sends it to the core through a request and acknowledge handshake. The write
 completes at once and COMMIT_PENDING is set until the core acknowledges. The
-core then holds the set as its committed set, and each pass takes it at the
-start of its next frame (or at once if the commit clears its enable).
+acknowledge clears it 3 or 4 hclk cycles after the edge that ends the write's
+data phase (at most 3 hclk cycles plus 4 clk cycles in general). The core then
+holds the set as its committed set, and each pass takes it at the start of its
+next frame (or at once if the commit clears its enable).
 
 Coefficient window
 ~~~~~~~~~~~~~~~~~~
@@ -286,9 +307,13 @@ commit in the same cycle as a frame's first beat    the core decides in one clk 
 two commits before a frame starts                   the frame uses the later set
 fabric reset during a commit                        the core may or may not take the set, which is then whole;
                                                     the register file returns to its reset values
+fabric reset during a coefficient write             the core writes all eight taps of the phase or none of them
 long back-pressure on any stream                    see Streams: no beat is lost
 transfer in the first hclk cycle after hresetn      accepted; wait states until the fabric side is out of
-rises                                               reset, then completed normally
+rises                                               reset and CORE_IN_RESET shows the core's state. A COMMIT
+                                                    or COEF access then gets ERROR only if CORE_IN_RESET
+                                                    shows the core in reset, and any other transfer
+                                                    completes normally
 transfer in the first cycle after the core leaves   a COMMIT or COEF access in that cycle sees CORE_IN_RESET
 reset                                               still set for up to 5 hclk cycles and gets ERROR; after
                                                     that it completes normally

@@ -249,10 +249,12 @@ SP_ENABLE and KS_ENABLE are part of the set. A commit that sets an enable
 starts the pass hunting for a frame. A commit that clears an enable aborts the
 pass at once: no further input beat is accepted, the phasors, positions and
 queued sets are discarded, and beats already accepted finish at the output
-under the stream rules (``_tvalid`` is never withdrawn). An output chirp or
-frame can therefore end without its ``_tlast`` or frame. Clearing either
-enable empties the queue of sets between the passes, so to recover from a
-fault software aborts both passes together and enables them again.
+under the stream rules (``_tvalid`` is never withdrawn). In the keystone pass
+the input already taken is discarded instead, and the beats that the reader
+has already issued come out in order. An output chirp or frame can therefore
+end without its ``_tlast`` or frame. Clearing either enable empties the queue
+of sets between the passes, so to recover from a fault software aborts both
+passes together and enables them again.
 
 Resets
 ------
@@ -282,12 +284,16 @@ path, so the partner's reset is always seen before its cleared toggles are.
     registers keep their values, so software commits again afterwards.
 
 ``hresetn`` alone
-    The register file returns to its reset values and ``irq`` falls. The core
-    keeps its committed set and finishes its frames with it. Events that occur
-    while the fabric side is in reset are lost.
+    The register file returns to its reset values and ``irq`` falls at the
+    second hclk edge after ``hresetn`` asserts. The core keeps its committed
+    set and finishes its frames with it. Events that occur while the fabric
+    side is in reset are lost.
 
 Both together
-    Everything returns to its reset state.
+    Everything returns to its reset state. CORE_RESET is set only by a core
+    reset that begins while ``hresetn`` is high, after the second hclk edge
+    that follows its rise. A core reset that outlasts a fabric reset therefore
+    sets nothing.
 
 Minimum length
     Each reset must stay asserted for at least 20 ns in functional mode, or 8
