@@ -8,7 +8,8 @@
 GR_DIR := $(ROOT_DIR)/build/grade
 GR_SRC := $(GR_DIR)/src
 GR_PATCHES := $(addprefix $(ROOT_DIR)/eco/saturation/,rtl.patch model.patch tb.patch) \
-	$(sort $(wildcard $(ROOT_DIR)/eco/grade/*.patch))
+	$(sort $(wildcard $(ROOT_DIR)/eco/grade/*.patch)) \
+	$(STREAM_PATCHES)
 GR_DESIGN := $(GR_DIR)/design.json
 GR_NETLIST := $(GR_DIR)/synth/synth.v
 GR_FLOW := $(GR_DIR)/flow
@@ -60,7 +61,7 @@ GR_STAGE_ENV = BUILD_DIR=$(GR_FLOW) NETLIST=$(GR_NETLIST) SDC_FILE=$(GR_SDC) SHI
 
 $(GR_FLOW)/floorplan.odb: $(GR_NETLIST) $(call gr_script,floorplan) $(FLOW)/setup.tcl $(GR_SDC) $(GR_SHIFT_SDC)
 $(GR_FLOW)/macros.odb: $(GR_FLOW)/floorplan.odb $(call gr_script,macros) $(FLOW)/names.tcl
-$(GR_FLOW)/pins.odb: $(GR_FLOW)/macros.odb $(call gr_script,pins)
+$(GR_FLOW)/pins.odb: $(GR_FLOW)/macros.odb $(call gr_script,pins) $(FLOW)/grade/pins.tsv
 $(GR_FLOW)/pdn.odb: $(GR_FLOW)/pins.odb $(call gr_script,pdn)
 $(GR_FLOW)/taps.odb: $(GR_FLOW)/pdn.odb $(call gr_script,taps)
 $(GR_FLOW)/scan_swap.odb: $(GR_FLOW)/taps.odb $(call gr_script,scan_swap)

@@ -8,7 +8,8 @@
 OL_DIR := $(ROOT_DIR)/build/one_lane
 OL_SRC := $(OL_DIR)/src
 OL_PATCHES := $(addprefix $(ROOT_DIR)/eco/saturation/,rtl.patch model.patch tb.patch) \
-	$(addprefix $(ROOT_DIR)/eco/one_lane/,rtl.patch tb.patch)
+	$(addprefix $(ROOT_DIR)/eco/one_lane/,rtl.patch tb.patch) \
+	$(STREAM_PATCHES)
 OL_DESIGN := $(OL_DIR)/design.json
 OL_NETLIST := $(OL_DIR)/synth/synth.v
 OL_FLOW := $(OL_DIR)/flow
@@ -53,7 +54,7 @@ OL_STAGE_ENV = BUILD_DIR=$(OL_FLOW) NETLIST=$(OL_NETLIST)
 
 $(OL_FLOW)/floorplan.odb: $(OL_NETLIST) $(call ol_script,floorplan) $(FLOW)/setup.tcl
 $(OL_FLOW)/macros.odb: $(OL_FLOW)/floorplan.odb $(call ol_script,macros) $(FLOW)/names.tcl
-$(OL_FLOW)/pins.odb: $(OL_FLOW)/macros.odb $(call ol_script,pins)
+$(OL_FLOW)/pins.odb: $(OL_FLOW)/macros.odb $(call ol_script,pins) $(FLOW)/grade/pins.tcl $(FLOW)/one_lane/pins.tsv
 $(OL_FLOW)/pdn.odb: $(OL_FLOW)/pins.odb $(call ol_script,pdn)
 $(OL_FLOW)/taps.odb: $(OL_FLOW)/pdn.odb $(call ol_script,taps)
 $(OL_FLOW)/scan_swap.odb: $(OL_FLOW)/taps.odb $(call ol_script,scan_swap)
