@@ -2,6 +2,10 @@
 # The tool commands live in tools/tools.mk; this file names the steps.
 
 include tools/tools.mk
+
+# The stream-port fixes, which every delivered configuration takes last
+STREAM_PATCHES := $(addprefix $(ROOT_DIR)/eco/stream_ports/,rtl.patch tb.patch)
+
 include tools/equivalence.mk
 include tools/simulation.mk
 include tools/scan_shift.mk
@@ -9,6 +13,7 @@ include tools/power.mk
 include tools/functional_eco.mk
 include tools/one_lane.mk
 include tools/grade.mk
+include tools/two_lane.mk
 
 CONFIG := signoff/windermere.toml
 SIGNOFF ?= signoff
@@ -72,15 +77,12 @@ vt-share-bad:
 # Whole sign-off of the routed block, with the project's own checks
 # SIGNOFF_FLAGS passes --record or --release to the whole run.
 SIGNOFF_FLAGS ?=
-# Release 1.1's layout comes first, then the ECO on it, the one-lane derivative and the
-# 1.6 GHz grade; each configuration is judged in a whole run of its own, one after the other.
-signoff: synth route gds checks vt-share flow-results four-state scan-shift idle-ratio views
-	$(MAKE) --no-print-directory checks CHECK_STAGE=eco
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/windermere -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory views-check
-	$(MAKE) --no-print-directory saturation-own-checks
-	$(SIGNOFF) run $(ECO_CONFIG) --out $(SIGNOFF_OUT)/windermere_eco -j 4 $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory saturation-views-check
+# Release 1.1's layout and release 1.2's ECO on it are built first, since the two-lane block
+# and the grade keep release 1.2's outline, ports and pins. Then the two-lane block, the
+# one-lane derivative and the 1.6 GHz grade are each judged in a whole run of their own, one
+# after the other. Releases 1.1 and 1.2 are judged at their own commits (README, Releases).
+signoff: saturation-gds
+	$(MAKE) --no-print-directory two-lane-signoff
 	$(MAKE) --no-print-directory one-lane-signoff
 	$(MAKE) --no-print-directory grade-signoff
 
@@ -133,20 +135,24 @@ saturation-lef-bad: saturation-views
 
 saturation-own-checks: saturation-checks saturation-four-state saturation-bench-lanes1 saturation-logic-mutants saturation-scan-shift saturation-idle-ratio saturation-views saturation-lef
 
-# The test command of the README and of CI. The two blocks' and the grade's steps run side
-# by side, each list in order, at pinned thread counts. Every step runs, except that a failed synthesis,
+# The test command of the README and of CI. Release 1.1's and 1.2's steps, the two-lane
+# block's, the one-lane derivative's and the grade's run side by side, each list in order, at
+# pinned thread counts. Every step runs, except that a failed synthesis,
 # placement or routing stops the rest of its list.
 CI_STEPS := model-check bench mutants coverage four-state four-state-bad bench-lanes1 bench-lanes1-bad synth layout checks check-floorplan-bad check-outline-bad early route flow-results flow-results-bad vt-share vt-share-bad scan-shift scan-shift-bad idle-ratio idle-ratio-bad views views-check-bad slices-check-bad equivalence equivalence-bad \
 	saturation-bench saturation-bench-bad saturation-mutants saturation-coverage saturation-logic-mutants saturation-bench-lanes1 saturation-stage saturation-stage-bad saturation-equivalence saturation-equivalence-bad
 CI_ONE_LANE_STEPS := one-lane-bench one-lane-bench-bad one-lane-mutants one-lane-coverage one-lane-synth one-lane-place one-lane-checks-placed \
 	one-lane-check-floorplan-bad one-lane-check-outline-bad one-lane-check-scan-bad one-lane-early one-lane-route one-lane-flow-results \
-	one-lane-flow-results-bad one-lane-equivalence one-lane-equivalence-bad
+	one-lane-flow-results-bad one-lane-pins-table one-lane-pins-table-bad one-lane-equivalence one-lane-equivalence-bad
 CI_GRADE_STEPS := grade-bench grade-mutants grade-coverage grade-synth grade-place grade-checks-placed \
 	grade-check-floorplan-bad grade-check-outline-bad grade-check-scan-bad grade-pins-bad grade-early grade-route grade-flow-results \
 	grade-flow-results-bad grade-equivalence grade-equivalence-bad
-CI_STOPS := synth layout route one-lane-synth one-lane-place one-lane-route grade-synth grade-place grade-route
-CI_PINNED := THREADS=6 OL_THREADS=6 GR_THREADS=6 SIGNOFF_CORES=4
-.PHONY: ci-two-lane ci-one-lane ci-grade
+CI_COPY_STEPS := stream-bench-bad two-lane-bench two-lane-mutants two-lane-coverage two-lane-four-state two-lane-synth two-lane-place \
+	two-lane-checks-placed two-lane-early two-lane-route two-lane-flow-results two-lane-equivalence
+CI_STOPS := synth layout route one-lane-synth one-lane-place one-lane-route grade-synth grade-place grade-route \
+	two-lane-synth two-lane-place two-lane-route
+CI_PINNED := THREADS=6 OL_THREADS=6 GR_THREADS=6 TL_THREADS=6 SIGNOFF_CORES=4
+.PHONY: ci-two-lane ci-one-lane ci-grade ci-copy
 
 # Steps $(1) in order; the last line of build/ci/$(2).result counts them
 define ci_list
@@ -170,14 +176,17 @@ ci-one-lane:
 ci-grade:
 	$(call ci_list,$(CI_GRADE_STEPS),grade)
 
+ci-copy:
+	$(call ci_list,$(CI_COPY_STEPS),copy)
+
 ci:
 	rm -rf build/ci
-	-$(MAKE) --no-print-directory -j 3 --output-sync=target ci-two-lane ci-one-lane ci-grade
-	@cat build/ci/two_lane.result build/ci/one_lane.result build/ci/grade.result > /dev/null || { echo "ci: a step list did not finish"; exit 1; }
+	-$(MAKE) --no-print-directory -j 4 --output-sync=target ci-two-lane ci-one-lane ci-grade ci-copy
+	@cat build/ci/two_lane.result build/ci/one_lane.result build/ci/grade.result build/ci/copy.result > /dev/null || { echo "ci: a step list did not finish"; exit 1; }
 	@read passed failed failures < build/ci/two_lane.result; read passed1 failed1 failures1 < build/ci/one_lane.result; \
-	read passed2 failed2 failures2 < build/ci/grade.result; \
-	echo "$$((passed + passed1 + passed2)) passed, $$((failed + failed1 + failed2)) failed$${failures:+: $$failures}$${failures1:+ $$failures1}$${failures2:+ $$failures2}"; \
-	test $$((failed + failed1 + failed2)) -eq 0
+	read passed2 failed2 failures2 < build/ci/grade.result; read passed3 failed3 failures3 < build/ci/copy.result; \
+	echo "$$((passed + passed1 + passed2 + passed3)) passed, $$((failed + failed1 + failed2 + failed3)) failed$${failures:+: $$failures}$${failures1:+ $$failures1}$${failures2:+ $$failures2}$${failures3:+ $$failures3}"; \
+	test $$((failed + failed1 + failed2 + failed3)) -eq 0
 
 # Hand-off views read back once as the integrator reads them (VIEWS_DIR, against the
 # layout in BUILD_DIR and its sign-off report), and a LEF with a stream pin moved to the
@@ -291,7 +300,7 @@ one-lane-views-check:
 one-lane-early: one-lane-place one-lane-source
 	$(SIGNOFF) run $(OL_CONFIG) --early $(OL_FLOW)/place.def --out $(SIGNOFF_OUT)/one_lane_early -j $(SIGNOFF_CORES)
 
-one-lane-own-checks: one-lane-checks-placed one-lane-checks one-lane-vt-share one-lane-flow-results one-lane-four-state one-lane-scan-shift one-lane-idle-ratio one-lane-views
+one-lane-own-checks: one-lane-pins-table one-lane-checks-placed one-lane-checks one-lane-vt-share one-lane-flow-results one-lane-four-state one-lane-scan-shift one-lane-idle-ratio one-lane-views
 
 # Whole sign-off of the derivative with its own checks on the same database
 one-lane-signoff: one-lane-own-checks
@@ -320,6 +329,24 @@ one-lane-check-scan-bad: one-lane-scan_stitch
 	if CHECK_INPUT=$(OL_FLOW)/bad_scan.def $(OL_CHECK) flow/check_floorplan.tcl >> $(OL_FLOW)/bad_scan.log 2>&1; then echo "scan check passed a bad input"; exit 1; fi
 	grep -q "FAIL chain 0: .* is clocked by 'hclk'" $(OL_FLOW)/bad_scan.log
 	grep -c "^FAIL" $(OL_FLOW)/bad_scan.log
+
+# The derivative's pins are release 1.3's: the routed block's pins must give the rows of
+# the table that its pin stage read, and a block with one pin moved south must not.
+.PHONY: one-lane-pins-table one-lane-pins-table-bad
+define pin_rows
+	python3 flow/grade/pin_table.py $(1) $(2).tsv
+	tail -n +2 $(2).tsv > $(2).rows
+	tail -n +2 flow/one_lane/pins.tsv > $(OL_DIR)/release_pins.rows
+endef
+
+one-lane-pins-table: one-lane-gds
+	$(call pin_rows,$(OL_FLOW)/final.def,$(OL_DIR)/pins)
+	cmp $(OL_DIR)/pins.rows $(OL_DIR)/release_pins.rows
+
+one-lane-pins-table-bad: one-lane-gds
+	python3 tests/move_pin.py $(OL_FLOW)/final.def $(OL_DIR)/bad_pin.def 'ks_in_tdata[5]'
+	$(call pin_rows,$(OL_DIR)/bad_pin.def,$(OL_DIR)/bad_pins)
+	if cmp $(OL_DIR)/bad_pins.rows $(OL_DIR)/release_pins.rows; then echo "pin table check passed a moved pin"; exit 1; fi
 
 # The derivative's flow results must fail on its own log with a setup miss written in
 .PHONY: one-lane-flow-results-bad
@@ -419,6 +446,95 @@ grade-check-scan-bad: grade-scan_stitch
 	grep -q "FAIL chain 0: .* is clocked by 'hclk'" $(GR_FLOW)/bad_scan.log
 	grep -c "^FAIL" $(GR_FLOW)/bad_scan.log
 
+# Two-lane block with the stream-port fixes (tools/two_lane.mk builds its copy and layout)
+TL_SIGNOFF := $(SIGNOFF_OUT)/windermere_two_lane
+.PHONY: two-lane-bench two-lane-mutants two-lane-coverage
+
+two-lane-bench: two-lane-source
+	$(SIGNOFF) run $(TL_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/two_lane_bench -j $(SIGNOFF_CORES)
+
+two-lane-mutants: two-lane-source
+	$(SIGNOFF) run $(TL_CONFIG) --only mutants --out $(SIGNOFF_OUT)/two_lane_mutants -j $(SIGNOFF_CORES)
+
+two-lane-coverage: two-lane-source
+	$(SIGNOFF) run $(TL_CONFIG) --only coverage --out $(SIGNOFF_OUT)/two_lane_coverage -j $(SIGNOFF_CORES)
+
+# The copy's own checks run the two-lane targets on its files. Its built layout files count
+# as old there, so that those targets never remake them from release 1.1's netlist.
+TL_BUILT := floorplan macros pins pdn taps scan_swap slices place scan_stitch cts route eco
+TL_KEEP := $(foreach stage,$(TL_BUILT),-o $(TL_FLOW)/$(stage).odb) -o $(TL_NETLIST) \
+	$(foreach file,final.def final.v final.gds eco.spef place.def,-o $(TL_FLOW)/$(file))
+TL_MAKE = $(MAKE) --no-print-directory $(TL_KEEP) BUILD_DIR=$(TL_FLOW) NETLIST=$(TL_NETLIST) \
+	DESIGN_JSON=$(TL_DESIGN) DESIGN_FILES="$(TL_FILES)" SDC_FILE=$(TL_SDC) SHIFT_SDC_FILE=$(TL_SHIFT_SDC) \
+	POWER_PERIOD_NS=$(TL_PERIOD_NS) POWER_SDC=$(TL_SDC) VIEWS_SDC="$(TL_SDC) $(TL_SHIFT_SDC)"
+TL_VIEWS := $(TL_DIR)/views
+.PHONY: two-lane-checks two-lane-checks-placed two-lane-vt-share two-lane-flow-results two-lane-scan-shift \
+	two-lane-idle-ratio two-lane-views two-lane-views-check two-lane-early two-lane-own-checks two-lane-signoff two-lane-image
+
+two-lane-checks-placed: two-lane-scan_stitch two-lane-source
+	$(TL_MAKE) checks
+
+two-lane-checks: two-lane-gds
+	$(TL_MAKE) checks CHECK_STAGE=eco
+
+two-lane-vt-share: two-lane-gds
+	$(TL_MAKE) vt-share
+
+two-lane-flow-results: two-lane-gds
+	$(TL_MAKE) flow-results
+
+two-lane-scan-shift: two-lane-gds
+	$(TL_MAKE) scan-shift SCAN_DIR=$(TL_DIR)/scan_shift
+
+two-lane-idle-ratio: two-lane-gds
+	$(TL_MAKE) idle-ratio POWER_DIR=$(TL_DIR)/idle_ratio
+
+# Picture of the copy's routed block
+two-lane-image: two-lane-gds
+	$(TL_MAKE) image
+
+two-lane-views: two-lane-gds
+	$(TL_MAKE) views VIEWS_DIR=$(TL_VIEWS)
+
+two-lane-views-check:
+	mkdir -p $(TL_DIR)/views_check
+	VIEWS_TIMER="$(LAYOUT) $(LAYOUT_FLAGS)" python3 tests/views_check.py $(TL_VIEWS) $(TL_FLOW) $(TL_SIGNOFF)/report.json \
+	    --work $(TL_DIR)/views_check
+
+# Constraints and taps on the placed copy
+two-lane-early: two-lane-place two-lane-source
+	$(SIGNOFF) run $(TL_CONFIG) --early $(TL_FLOW)/place.def --out $(SIGNOFF_OUT)/two_lane_early -j $(SIGNOFF_CORES)
+
+two-lane-own-checks: two-lane-pins-table two-lane-checks-placed two-lane-checks two-lane-vt-share two-lane-flow-results two-lane-four-state two-lane-scan-shift two-lane-idle-ratio two-lane-views
+
+# Whole sign-off of the copy with its own checks on the same database
+two-lane-signoff: two-lane-own-checks
+	$(SIGNOFF) run $(TL_CONFIG) --out $(TL_SIGNOFF) -j 4 $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory two-lane-views-check
+
+# The copy's floorplan and scan checks must reject a stream pin moved south, an outline one
+# row taller than the frozen one, and two flops that trade chains
+.PHONY: two-lane-check-floorplan-bad two-lane-check-outline-bad two-lane-check-scan-bad
+TL_CHECK = BUILD_DIR=$(TL_FLOW) SDC_FILE=$(TL_SDC) SHIFT_SDC_FILE=$(TL_SHIFT_SDC) $(LAYOUT) $(LAYOUT_FLAGS)
+
+two-lane-check-floorplan-bad: two-lane-place
+	python3 tests/move_pin.py $(TL_FLOW)/place.def $(TL_FLOW)/bad_pin.def 'ks_in_tdata[5]'
+	if CHECK_INPUT=$(TL_FLOW)/bad_pin.def $(TL_CHECK) flow/check_floorplan.tcl > $(TL_FLOW)/bad_pin.log 2>&1; then echo "floorplan check passed a bad input"; exit 1; fi
+	grep "FAIL" $(TL_FLOW)/bad_pin.log
+	grep -q "FAIL ks_in_tdata.5. is on the" $(TL_FLOW)/bad_pin.log
+
+two-lane-check-outline-bad: two-lane-place
+	python3 tests/taller_outline.py $(TL_FLOW)/place.def $(TL_FLOW)/bad_outline.def
+	if CHECK_INPUT=$(TL_FLOW)/bad_outline.def $(TL_CHECK) flow/check_floorplan.tcl > $(TL_FLOW)/bad_outline.log 2>&1; then echo "floorplan check passed a taller outline"; exit 1; fi
+	grep "FAIL" $(TL_FLOW)/bad_outline.log
+	grep -q "FAIL die is (0.0 0.0 164.646 245.16), frozen at" $(TL_FLOW)/bad_outline.log
+
+two-lane-check-scan-bad: two-lane-scan_stitch
+	$(TL_CHECK) flow/scan_break.tcl > $(TL_FLOW)/bad_scan.log 2>&1
+	if CHECK_INPUT=$(TL_FLOW)/bad_scan.def $(TL_CHECK) flow/check_floorplan.tcl >> $(TL_FLOW)/bad_scan.log 2>&1; then echo "scan check passed a bad input"; exit 1; fi
+	grep -q "FAIL chain 0: .* is clocked by 'hclk'" $(TL_FLOW)/bad_scan.log
+	grep -c "^FAIL" $(TL_FLOW)/bad_scan.log
+
 # Standard-cell leakage at TT and SS and the SLVT share of the grade's routed block and of
 # release 1.2's, which the grade's record compares (flow/leakage.tcl)
 .PHONY: grade-leakage
@@ -445,6 +561,14 @@ grade-pins-bad: grade-place
 	    $(LAYOUT) $(LAYOUT_FLAGS) flow/grade/pins.tcl > $(GR_DIR)/bad_pins/pins.out 2>&1; then \
 	    echo "pin stage passed a table without ks_in_tdata[5]"; exit 1; fi
 	grep "pins: port ks_in_tdata\[5\] has no row in the table" $(GR_DIR)/bad_pins/pins.out
+
+# The two-lane block's pin stage reads the grade's table, which must be what its generator
+# writes from release 1.2's routed DEF
+.PHONY: two-lane-pins-table
+two-lane-pins-table: saturation-gds
+	mkdir -p $(TL_DIR)
+	python3 flow/grade/pin_table.py $(ECO_LAYOUT)/saturation.def $(TL_DIR)/pins.tsv
+	cmp $(TL_DIR)/pins.tsv flow/grade/pins.tsv
 
 # The grade's flow results must fail on its own log with a setup miss written in
 .PHONY: grade-flow-results-bad

@@ -142,9 +142,9 @@ reason = "the fabric reset is synchronous to hclk but asserts at any time agains
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["core_reset_q"]
+to = ["u_core_reset_resample.stage_q*"]
 modes = ["func"]
-reason = "the reset synchronizer's test-mode bypass: test_mode is 0 in functional mode, so rst_n reaches core_reset_q only through the synchronizer's two flops"
+reason = "the reset synchronizer's test-mode bypass: test_mode is 0 in functional mode, so rst_n reaches the core reset's resample flops only through the synchronizer's two flops"
 
 [[crossing]]
 scheme = "qualified"

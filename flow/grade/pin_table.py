@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the signal pins of a routed DEF as a table for the grade's pin stage.
+"""Write the signal pins of a routed DEF as a table for the pin stage (flow/grade/pins.tcl).
 
 Usage: pin_table.py ROUTED_DEF TABLE
 

@@ -1,6 +1,8 @@
-# Pins of the 1.6 GHz grade: every signal pin where release 1.2 has it
+# Pins from a table of a released block's routed DEF
 # The pin placer's result follows the netlist, and the grade's netlist moved 160 of the
-# 381 pins in run 23. The table holds release 1.2's pins (flow/grade/pin_table.py).
+# 381 pins in run 23. Each table holds the pins of the release whose place the layout
+# takes (flow/grade/pin_table.py): release 1.2's for the grade and the two-lane block,
+# release 1.3's for the one-lane derivative.
 source [file join [file dirname [file dirname [info script]]] setup.tcl]
 open_stage macros
 
@@ -42,6 +44,6 @@ foreach bterm [$block getBTerms] {
         error "pins: port $name has no row in the table"
     }
 }
-puts "pins: [dict size $placed] pins placed as in release 1.2"
+puts "pins: [dict size $placed] pins placed from [file tail [file dirname $table_file]]/[file tail $table_file]"
 
 save_stage pins
