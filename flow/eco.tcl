@@ -12,6 +12,17 @@ read_shift_mode
 read_extraction route
 report_scenes eco_start
 
+# Detailed placement and routing of what an incremental session changed
+proc eco_reroute {} {
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::build_dir/eco.congestion.rpt
+    detailed_route -output_drc $::build_dir/eco.drc.rpt -verbose 1
+    check_antennas -report_file $::build_dir/eco.antenna.rpt
+    filler_placement {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+    global_connect
+    check_placement
+}
+
 # Port buffers
 # Repair may take out a port's buffer (placement repair removed the one on ks_in_tvalid in
 # run 12), so every switching port gets one back here. scan_en and test_mode are held
@@ -55,16 +66,6 @@ foreach scene $scenes {
     if {[scene_slack max $scene] < 0 || [scene_slack min $scene] < 0} {
         set misses 1
     }
-}
-# Detailed placement and routing of what an incremental session changed
-proc eco_reroute {} {
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $::build_dir/eco.congestion.rpt
-    detailed_route -output_drc $::build_dir/eco.drc.rpt -verbose 1
-    check_antennas -report_file $::build_dir/eco.antenna.rpt
-    filler_placement {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
-    global_connect
-    check_placement
 }
 
 # Faster registers at both ends of setup misses
@@ -246,6 +247,75 @@ remove_fillers
 filler_placement {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 global_connect
 check_placement
+
+# Bank gate enable registers near the mean clock arrival
+# Sign-off counts the 16 enable registers as port registers, since ks_out_tready reaches
+# them through the keystone reader, and holds them to 5% of the period from the mean
+# arrival of the clk registers. Where BANK_ENABLE_DELAY is 0 (the grade) the tree may
+# still put one on a slow leaf of its own: in run 34 bank 7's register took its clock
+# from a BUFx4 that drove it alone and stood 41 ps after the mean at SS, against 31.25 ps
+# allowed. Its late clock also gave its own D path, from the writer's chirp count, 20 ps
+# that a clock at the mean would take away. So a register within 3 ps of the limit or
+# over it keeps its leaf, and the leaf buffer takes the smallest stronger drive that
+# brings it under. This comes last, so that the repairs above see the tree as it was
+# built; only the buffer and its wires change.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+proc mean_register_arrival {clock scene} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set time [clock_arrival [get_full_name $pin] $scene]
+        if {$time ne ""} {
+            set total [expr {$total + $time}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+if {[info exists ::env(BANK_ENABLE_DELAY)] && !$::env(BANK_ENABLE_DELAY)} {
+    set mean [mean_register_arrival clk slow]
+    set limit [expr {0.05 * [get_property [get_clocks clk] period] - 3}]
+    set late {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_keystone\.g_bank\[\d+\]\.u_window\.enable_q} [plain_name $inst]]
+            && [clock_arrival "[$inst getName]/CLK" slow] - $mean > $limit} {
+            lappend late $inst
+        }
+    }
+    puts "eco: [llength $late] bank gate enable registers over [format %.1f $limit] ps after the mean clock arrival at SS"
+    if {[llength $late]} {
+        global_route -start_incremental
+        foreach inst $late {
+            set pin "[$inst getName]/CLK"
+            set before [expr {[clock_arrival $pin slow] - $mean}]
+            set leaf [clock_driver [[$inst findITerm CLK] getNet]]
+            set from [[$leaf getMaster] getName]
+            set after $before
+            foreach size {BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} {
+                set master "${size}_ASAP7_75t_L"
+                replace_cell $leaf $master
+                set after [expr {[clock_arrival $pin slow] - $mean}]
+                if {$after <= $limit} {
+                    break
+                }
+            }
+            if {$after > $limit} {
+                error "eco: no leaf buffer brings [plain_name $inst] within [format %.1f $limit] ps of the mean clock arrival"
+            }
+            puts [format "eco: %s leaf %s from %s to %s, %.1f ps after the mean before, %.1f ps after" \
+                [plain_name $inst] [$leaf getName] $from $master $before $after]
+        }
+        remove_fillers
+        eco_reroute
+    }
+}
 
 save_stage eco
 write_def $build_dir/final.def
