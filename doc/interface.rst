@@ -303,7 +303,9 @@ write of 1 to an EVENTS bit in the same hclk cycle  the event wins: the bit stay
 as a new event for that bit
 read of EVENTS in the cycle an event arrives        the read returns the value before the event
 commit in the same cycle as a frame's first beat    the core decides in one clk cycle: the frame uses the new
-                                                    set only if the acknowledge came before that beat's edge
+                                                    set only if the acknowledge came before that beat's edge.
+                                                    ``spec_in_tready`` is low at the edge at which the set
+                                                    reaches the spectral pass, so no frame starts there
 two commits before a frame starts                   the frame uses the later set
 fabric reset during a commit                        the core may or may not take the set, which is then whole;
                                                     the register file returns to its reset values

@@ -143,7 +143,9 @@ the samples and parks up to 16 phasors a lane. If a commit arrives after the
 generator has started on the next frame but before that frame's first beat is
 accepted, the pass discards the parked phasors and generates them again with
 ``spec_in_tready`` low meanwhile. That costs the CORDIC depth once and never
-changes which set a frame uses.
+changes which set a frame uses. ``spec_in_tready`` is also low at the clk edge
+at which a commit reaches the pass, so no beat is taken at that edge and every
+beat is judged against a set that the port already saw.
 
 When a spectral frame starts with KS_ENABLE set in its set, the pass pushes the
 set into a two-entry queue toward the keystone pass. If the queue is full, the
@@ -260,9 +262,13 @@ Resets
 ------
 
 ``rst_n`` resets the core (clk domain). It asserts asynchronously and
-deasserts through a reset synchronizer in clk. ``hresetn`` resets the fabric
-side (hclk domain). It deasserts synchronously to hclk, as AHB-Lite defines it,
-and the AHB front end takes it directly. Every other register resets
+deasserts through a reset synchronizer in clk. The synchronizer's output closes
+the stream handshakes at once. Two plain flops of clk resample it and a third
+register drives the core's synchronous reset, so no synchronous logic sees the
+asynchronous edge and the whole core enters reset at one edge, the fourth or
+fifth clk edge after ``rst_n`` asserts. ``hresetn`` resets the fabric side
+(hclk domain). It deasserts synchronously to hclk, as AHB-Lite defines it, and
+the AHB front end takes it directly. Every other register resets
 synchronously, because ASAP7's scan flops have no reset pin. Every branch clock
 gate is open while its domain is in reset, so that gated registers see edges.
 
@@ -276,12 +282,14 @@ path, so the partner's reset is always seen before its cleared toggles are.
 
 ``rst_n`` alone
     The core returns to idle with the reset set (both passes disabled). Stream
-    ``_tready`` and ``_tvalid`` are low while the core is in reset. The fabric
-    side sees the core in reset (STATUS.CORE_IN_RESET), sets the CORE_RESET
-    event, ends a pending commit or coefficient access (the commit is dropped,
-    an access waiting in wait states gets ERROR), and answers every access that
-    needs the core with ERROR until the core is out of reset. The shadow
-    registers keep their values, so software commits again afterwards.
+    ``_tready`` and ``_tvalid`` fall as soon as ``rst_n`` asserts and stay low
+    while the core is in reset, so no beat moves at a clk edge at which
+    ``rst_n`` is low. Beats that the core holds when ``rst_n`` asserts are lost.
+    The fabric side sees the core in reset (STATUS.CORE_IN_RESET), sets the
+    CORE_RESET event, ends a pending commit or coefficient access (the commit
+    is dropped, an access waiting in wait states gets ERROR), and answers every
+    access that needs the core with ERROR until the core is out of reset. The
+    shadow registers keep their values, so software commits again afterwards.
 
 ``hresetn`` alone
     The register file returns to its reset values and ``irq`` falls at the
@@ -300,8 +308,9 @@ Minimum length
     cycles of the slower clock in any mode. The longest chain it must clear is
     the partner's view of it: reset synchronizer (2 cycles) and two resample
     flops (2 cycles) in hclk, then the clearing of the toggles (1 cycle), which
-    is 5 hclk cycles or 12.5 ns. The core's own pipelines clear in one edge
-    each, since every gate is open during reset, and 20 ns is 28 clk cycles.
+    is 5 hclk cycles or 12.5 ns. The core's own reset reaches its registers
+    within five clk edges, its pipelines clear in one edge each, since every
+    gate is open during reset, and 20 ns is 28 clk cycles.
 
 In ``test_mode`` the synchronized resets follow the reset ports and every
 clock gate is enabled by ``scan_en``.

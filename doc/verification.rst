@@ -234,6 +234,49 @@ one lane in the four-state simulator. The other ten runs pass on that RTL
 The part adds 15 us of simulated time to the run (22 us before, 37 us after)
 and about 0.5 s in Verilator.
 
+Stream ports around resets and commits
+--------------------------------------
+
+The delivered configurations run the bench with the saturation runs and then
+the stream-port checks of ``eco/stream_ports/tb.patch``. Sign-off takes at most
+12 runs, so each check is added to the end of the run whose subject it shares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - run
+     - added stimulus
+     - added check
+   * - core_reset
+     - N = 32, M = 8, both passes at full rate on all four streams, 32 core
+       resets of just over 20 ns, each falling at one of 16 phases of the clk
+       cycle right after an edge that moved a beat on every stream
+     - no beat moves (``_tvalid`` and ``_tready`` high) on any stream at a clk
+       edge at which ``rst_n`` is low, CORE_RESET, then a commit and two
+       frames on both passes against the model
+   * - reconfigure
+     - N = 2, M = 1, 130 commits of a new spectral set, each followed by one
+       one-beat frame offered 1 to 9 clk cycles after the COMMIT data phase,
+       in steps of an eighth of a cycle
+     - spectral latency of every beat at most 8 cycles, every output against
+       its set
+   * - short_frames
+     - N = 2 to 8, M = 1 to 3, frames back to back at full rate, ten aborts
+       (CTRL = 0, then COMMIT) for each size at swept offsets, then the pass
+       enabled again
+     - every beat taken at ``spec_in`` comes out within 60 cycles of the
+       acknowledge, SP_BUSY never reads 0 while a beat taken more than 20 ns
+       earlier is still to come out, traffic on both passes afterwards
+
+In the two-lane copy 12 of the 130 trials offer a frame start at the edge at
+which the commit reaches the spectral pass, and 42 of the 120 aborts land on a
+frame start (16 and 41 at one lane, 16 and 72 at the grade). ``make
+stream-bench-bad`` builds each configuration's copy without the RTL fix and
+requires the three runs to fail there with the check's own message (a beat at
+clk edge 1 or 2 with ``rst_n`` low, a latency of 18 or 20 cycles, an aborted
+frame start that never comes out with SP_BUSY at 0).
+
 Figures
 -------
 
@@ -362,6 +405,10 @@ Not covered
   to use one of them.
 * Back-to-back AHB transfers during the first ERROR cycle are not cancelled by
   the master, which AHB-Lite allows but does not require.
+* The stream-port checks do not start from a random state at power-up, since
+  that needs internal references. The keystone side of a commit that lands on
+  an input beat is not swept: ``reconfigure``'s added trials run with
+  KS_ENABLE clear, and ``short_frames``' aborts clear both enables.
 * Reset lengths above the minimum are used in most runs, and the minimum of
   20 ns in ``reset_sweep`` and ``reset_both``. Resets shorter than the
   minimum are outside the specification and not run.
