@@ -251,14 +251,15 @@ check_placement
 # Bank gate enable registers near the mean clock arrival
 # Sign-off counts the 16 enable registers as port registers, since ks_out_tready reaches
 # them through the keystone reader, and holds them to 5% of the period from the mean
-# arrival of the clk registers. Where BANK_ENABLE_DELAY is 0 (the grade) the tree may
-# still put one on a slow leaf of its own: in run 34 bank 7's register took its clock
-# from a BUFx4 that drove it alone and stood 41 ps after the mean at SS, against 31.25 ps
-# allowed. Its late clock also gave its own D path, from the writer's chirp count, 20 ps
-# that a clock at the mean would take away. So a register within 3 ps of the limit or
-# over it keeps its leaf, and the leaf buffer takes the smallest stronger drive that
-# brings it under. This comes last, so that the repairs above see the tree as it was
-# built; only the buffer and its wires change.
+# arrival of the clk registers. The tree may still put one on a slow leaf: in run 32 the
+# delay buffers of banks 3 and one other stood up to 44.7 ps after the mean at SS against
+# 35.45 ps allowed, and in run 34 (the grade, with no delay buffers) bank 7's register
+# took its clock from a BUFx4 that drove it alone, 41 ps after the mean against 31.25 ps.
+# The late clock also gives the register's own D path its slack, 20 ps in run 34, which
+# a clock at the mean would take away. So a register within 1 ps of the limit or over it
+# keeps its leaf, and the nearest buffer above it that can takes the smallest stronger
+# drive of its flavour that brings it 3 ps under the limit. This comes last, so that the
+# repairs above see the tree as it was built; only that buffer and its wires change.
 proc clock_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -279,42 +280,56 @@ proc mean_register_arrival {clock scene} {
     }
     return [expr {$total / $count}]
 }
-if {[info exists ::env(BANK_ENABLE_DELAY)] && !$::env(BANK_ENABLE_DELAY)} {
-    set mean [mean_register_arrival clk slow]
-    set limit [expr {0.05 * [get_property [get_clocks clk] period] - 3}]
-    set late {}
-    foreach inst [$block getInsts] {
-        if {[regexp {^u_keystone\.g_bank\[\d+\]\.u_window\.enable_q} [plain_name $inst]]
-            && [clock_arrival "[$inst getName]/CLK" slow] - $mean > $limit} {
-            lappend late $inst
-        }
+set mean [mean_register_arrival clk slow]
+set limit [expr {0.05 * [get_property [get_clocks clk] period]}]
+set late {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_keystone\.g_bank\[\d+\]\.u_window\.enable_q} [plain_name $inst]]
+        && [clock_arrival "[$inst getName]/CLK" slow] - $mean > $limit - 1} {
+        lappend late $inst
     }
-    puts "eco: [llength $late] bank gate enable registers over [format %.1f $limit] ps after the mean clock arrival at SS"
-    if {[llength $late]} {
-        global_route -start_incremental
-        foreach inst $late {
-            set pin "[$inst getName]/CLK"
-            set before [expr {[clock_arrival $pin slow] - $mean}]
-            set leaf [clock_driver [[$inst findITerm CLK] getNet]]
-            set from [[$leaf getMaster] getName]
-            set after $before
-            foreach size {BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} {
-                set master "${size}_ASAP7_75t_L"
-                replace_cell $leaf $master
+}
+puts [format "eco: %d bank gate enable registers within 1 ps of %.2f ps after the mean clock arrival at SS, or over" \
+    [llength $late] $limit]
+if {[llength $late]} {
+    global_route -start_incremental
+    set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+    foreach inst $late {
+        set pin "[$inst getName]/CLK"
+        set before [expr {[clock_arrival $pin slow] - $mean}]
+        if {$before <= $limit - 3} {
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        set done 0
+        for {set level 0} {$level < 3 && !$done} {incr level} {
+            set driver [clock_driver $net]
+            set from [[$driver getMaster] getName]
+            if {![regexp {^(BUFx\w+?)(_ASAP7_75t_\w+)$} $from -> size flavour] || [lsearch $sizes $size] < 0} {
+                break
+            }
+            foreach size [lrange $sizes [expr {[lsearch $sizes $size] + 1}] end] {
+                replace_cell $driver $size$flavour
                 set after [expr {[clock_arrival $pin slow] - $mean}]
-                if {$after <= $limit} {
+                if {$after <= $limit - 3} {
+                    set done 1
                     break
                 }
             }
-            if {$after > $limit} {
-                error "eco: no leaf buffer brings [plain_name $inst] within [format %.1f $limit] ps of the mean clock arrival"
+            if {$done} {
+                puts [format "eco: %s clock buffer %s from %s to %s, %.1f ps after the mean before, %.1f ps after" \
+                    [plain_name $inst] [$driver getName] $from $size$flavour $before $after]
+            } else {
+                replace_cell $driver $from
+                set net [[$driver findITerm A] getNet]
             }
-            puts [format "eco: %s leaf %s from %s to %s, %.1f ps after the mean before, %.1f ps after" \
-                [plain_name $inst] [$leaf getName] $from $master $before $after]
         }
-        remove_fillers
-        eco_reroute
+        if {!$done} {
+            error "eco: no stronger buffer on the clock path of [plain_name $inst] brings it 3 ps under the limit"
+        }
     }
+    remove_fillers
+    eco_reroute
 }
 
 save_stage eco
