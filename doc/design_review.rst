@@ -72,7 +72,7 @@ passed, 2 hold buffers on 2 of the 1,476 macro inputs).
      - high
      - The spectral pass was given 3,120 um2 for about 4,000 um2 of cells.
      - Keystone pins and logic move to the south end of the west edge, and the spectral pass takes the strip from y = 60 um and the area above the west columns.
-     - run 14 routes with no router violation and none of its gcell edges over the real track count; its picture was committed as ``doc/layout.png`` with run 14's record (commit 77b219c), which now shows release 1.2's layout (run 20), whose floorplan is the same. No density map is kept.
+     - run 14 routes with no router violation and none of its gcell edges over the real track count; its picture was committed as ``doc/layout.png`` with run 14's record (commit 77b219c), which now shows the two-lane block of release 1.5 (run 36), whose floorplan is the same. No density map is kept.
    * - 11
      - medium
      - 28 slice columns side by side (37.8 um) do not fit the 29 um of usable spine.

@@ -567,3 +567,64 @@ file                            make target                         contents
 the LEF (SIZE 164.646 x 244.89, 381 signal pins), the GDS (the same sha256 as
 the layout and sign-off's input), the netlist (84,144 instances, none
 unresolved, 381 ports) and both Liberty models passed.
+
+
+Release 1.5
+-----------
+
+Release 1.5 mends two faults at the stream ports in all three configurations
+(see *Windermere-RVP specification*, sections Resets and Sets and frames).
+Each configuration is laid out again on the outline, macros, pins, pin order
+and supply pins of its previous release, so a top built around it keeps its
+floorplan: the two-lane block (``windermere-two-lane``, run 36) and the grade
+(run 35) on release 1.2's, whose pin table and routed DEF sign-off's
+``frozen`` check compares, and the one-lane derivative (run 33) on release
+1.3's, whose pin table ``make one-lane-pins-table`` compares with the routed
+pins. The cells and wires are new, so every view except the LEF's frame is
+new: ``make two-lane-views``, ``make one-lane-views`` and ``make grade-views``
+write them, and the read-back of section Reading the views back passed on all
+three in the record run.
+
+What changes at the ports:
+
+- ``spec_in_tready``, ``ks_in_tready``, ``spec_out_tvalid`` and
+  ``ks_out_tvalid`` fall as soon as ``rst_n`` asserts. Each passes an AND gate
+  after its register, whose other input is the core reset synchronizer's
+  output, so the timing models give these four outputs a combinational arc
+  from ``rst_n`` (about 240 to 330 ps at SS on run 36) besides their clock
+  arc. The FFT engine sees them low at every clk edge that comes later than
+  that arc's delay after ``rst_n`` falls, and an edge closer to the fall may
+  still see the value before it.
+- ``spec_in_tready`` is low for one cycle whenever a commit reaches the
+  spectral pass, so a commit costs the input port one cycle at most.
+- The worst clock-to-output of the four handshake outputs at SS, from the
+  clk pin at the smallest load and slew of each table, rose on run 36 against
+  release 1.2 (run 20) as follows, against the stream budget of 280 ps outside
+  the block:
+
+  ===================  ==============  ==============
+  pin                  release 1.2     run 36
+  ===================  ==============  ==============
+  ``spec_in_tready``   511.0 ps        593.5 ps
+  ``spec_out_tvalid``  520.3 ps        613.8 ps
+  ``ks_in_tready``     549.8 ps        608.9 ps
+  ``ks_out_tvalid``    521.2 ps        625.5 ps
+  ===================  ==============  ==============
+
+  Sign-off times every stream port against the budget from the mean clock
+  arrival and passes on all three layouts.
+
+The figures of the earlier sections come from the runs that they name. For
+the layouts of release 1.5 the record run gives:
+
+=========================================  ===============  ===============  ===============
+figure                                     two lanes, run   one lane, run    grade, run 35
+                                           36               33
+=========================================  ===============  ===============  ===============
+mean clk register arrival, SS / FF         331.9 / 198.0    317.5 / 192.8    324.0 / 194.2
+port skew at clk port registers, SS        34.0 ps          33.6 ps          28.4 ps
+clock slew at TT                           30.1 ps          32.3 ps          34.8 ps
+power on the full-load window at TT        148.7 mW         116.0 mW         166.4 mW
+static IR drop, worse rail                 2.13%            1.43%            2.36%
+=========================================  ===============  ===============  ===============
+

@@ -666,6 +666,15 @@ run 19 the worst path from ``ks_in_tvalid`` into these registers keeps 26.1 ps
 (the flow's timing, as the run record of release 1.1 gives it), and the
 block's worst setup paths are CORDIC stages.
 
+The tree builder does not know that limit, and a later layout can hang an
+enable register on a slow leaf. So the post-route stage measures the 16
+registers last, and one within 1 ps of the limit or over it gets a stronger
+drive on the nearest buffer of its clock path that can bring it 3 ps under.
+The register keeps its leaf, so the late clock that its own D path may rely on
+shrinks only as far as needed. In run 32 a BUFx4 leaf that drives the delay
+buffers of banks 3 and 7 became a BUFx4f, and bank 3 went from 39.3 to 26.6 ps
+after the mean (the flow's timing).
+
 Both macros have only a typical timing view, which sign-off derates by 10%.
 Their inputs need 55 ps of hold at every corner. We build the macro branch of
 the clock tree early (about 45 ps at FF, 75 ps at SS) so that skew, not a
@@ -1081,7 +1090,9 @@ The grade keeps release 1.2's pins and pin order. The pin placer places pins
 from the netlist's connections and would move 160 of the 381 signal pins for
 the grade's netlist, so the grade's pin stage puts every pin where release
 1.2's routed DEF has it, from a table written from that DEF, and sign-off holds
-the ports, pins, pin order and outline to it.
+the ports, pins, pin order and outline to it. The two-lane block's layout of
+release 1.5 takes the same table, and the one-lane derivative's a table of
+release 1.3's routed DEF.
 
 With those pins the routed block missed setup by about 10 ps on paths from
 the tap band into the keystone tree, whose ends are both slice registers,

@@ -252,7 +252,7 @@ check_placement
 # Sign-off counts the 16 enable registers as port registers, since ks_out_tready reaches
 # them through the keystone reader, and holds them to 5% of the period from the mean
 # arrival of the clk registers. The tree may still put one on a slow leaf: in run 32 the
-# delay buffers of banks 3 and one other stood up to 44.7 ps after the mean at SS against
+# delay buffers of banks 3 and 7 stood up to 44.7 ps after the mean at SS against
 # 35.45 ps allowed, and in run 34 (the grade, with no delay buffers) bank 7's register
 # took its clock from a BUFx4 that drove it alone, 41 ps after the mean against 31.25 ps.
 # The late clock also gives the register's own D path its slack, 20 ps in run 34, which

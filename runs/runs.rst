@@ -411,6 +411,56 @@ decaps.
      - 0
      - 25,475
      - ``grade.rst``
+   * - 32
+     - two lanes, release 1.2's RTL with the stream-port fixes, release 1.2's pins (commit bbbcc99)
+     - eco
+     - +4.5
+     - 0
+     - +30.7 / +10.4
+     - 19 gcell edges over the reserve
+     - 0
+     - 25,130
+     - ``stream_ports.rst``
+   * - 33
+     - one lane with the stream-port fixes, release 1.3's pins (commit bbbcc99)
+     - eco
+     - +4.6
+     - 0
+     - +25.2 / +8.6
+     - 7 gcell edges over the reserve
+     - 0
+     - 20,956
+     - ``stream_ports.rst``
+   * - 34
+     - grade with the stream-port fixes (commit bbbcc99)
+     - eco
+     - +6.3
+     - 0
+     - +22.1 / +7.5
+     - 19 gcell edges over the reserve
+     - 0
+     - 25,364
+     - ``stream_ports.rst``
+   * - 35
+     - run 34 with the enable register clock step (commit 48555e3)
+     - eco
+     - +6.3
+     - 0
+     - +22.1 / +7.5
+     - 19 gcell edges over the reserve
+     - 0
+     - 25,364
+     - ``stream_ports.rst``
+   * - 36
+     - run 32 with the step walking up the clock path (commit cc798c4)
+     - eco
+     - +4.5
+     - 0
+     - +30.7 / +10.4
+     - 19 gcell edges over the reserve
+     - 0
+     - 25,130
+     - ``stream_ports.rst``
    * - 21
      - same, clean checkout of ec954ce, ``--record``
      - eco
@@ -482,3 +532,9 @@ followed, and closed it with the SLVT twins of the registers at the ends of
 the missing paths. Where a figure of runs 25 to 27 is given as not kept, its
 logs went with the machine that made them. The area column counts macros, as
 from run 15 on.
+
+Runs 32 to 36 lay out the three delivered configurations again with the
+stream-port fixes (``stream_ports.rst``). Runs 32 and 34 failed sign-off's port
+skew on a bank gate enable register, and runs 35 and 36 are the grade and the
+two-lane block with the post-route step that mends it. Run 33 is the one-lane
+layout. The area column counts macros, as from run 15 on.
