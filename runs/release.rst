@@ -18,14 +18,21 @@ release commit  configuration           layout setup    hold     SLVT  cell area
 1.1     e5277d8 ``windermere``          run 19 +17.8 ps +9.7 ps  7.5%  12,209 um2 65.112 mW 8.83%
 1.2     8ea4391 ``windermere-eco``      run 20 +16.4 ps +9.0 ps  7.5%  12,254 um2 65.292 mW 8.86%
 1.3     d28f13f ``windermere_one_lane`` run 21 +18.5 ps +10.0 ps 5.2%  8,869 um2  42.611 mW 12.92%
+1.4     e16af7c ``windermere_1600``     run 31 +12.1 ps +8.0 ps  12.6% 12,575 um2 78.319 mW 8.99%
+1.5     REL15   ``windermere-two-lane`` run 36 +14.6 ps +10.1 ps 7.5%  12,229 um2 65.553 mW 8.60%
+1.5     REL15   ``windermere_one_lane`` run 33 +7.9 ps  +7.3 ps  5.4%  8,809 um2  42.544 mW 12.85%
+1.5     REL15   ``windermere_1600``     run 35 +12.6 ps +7.3 ps  13.5% 12,463 um2 77.283 mW 8.98%
 ======= ======= ======================= ====== ======== ======== ===== ========== ========= ==========
 
 Releases 1.0 to 1.2 are layouts of the two-lane block ``windermere``, and
 release 1.2 is its configuration ``windermere-eco``, whose run 20 is the ECO
-on run 19 (base e5277d8). Release 1.3 is the one-lane derivative. Release 1.2
-stays the two-lane block's release. Release 1.3 adds the derivative beside it
-and changes no two-lane layout, because its release run rebuilt release 1.1's
-and release 1.2's routed DEFs byte for byte.
+on run 19 (base e5277d8). Release 1.3 is the one-lane derivative and release
+1.4 the 1.6 GHz grade. Release 1.5 lays out all three configurations again
+with the stream-port fixes (``stream_ports.rst``): the two-lane block as the
+new configuration ``windermere-two-lane`` on release 1.2's outline and pins,
+and the derivative and the grade under their own names. Releases 1.1 and 1.2
+are still built as the reference that the two-lane block and the grade keep,
+and are judged at their own commits.
 
 RTL freeze and the outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -471,3 +478,63 @@ and four-state run, all five views read back).
 Release 1.4 is commit e16af7c, which adds these rows. Its release run, ``make
 signoff SIGNOFF_FLAGS=--release`` on a clean checkout of it, has not been made
 yet.
+
+Release 1.4: the release run
+----------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit e16af7c
+beside the locked files, into an empty build folder, rebuilt all four
+layouts, ran the project's own checks on each, wrote and read back all four
+sets of views and ran the four whole sign-off runs with the release bars. It
+took 191 minutes (3:11:30 wall clock) and passed all four::
+
+    SIGNOFF PASS windermere: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS windermere-eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS windermere_one_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS windermere_1600: 31 passed; not applicable: antenna, rebuilt, levels
+
+The four routed DEFs have the recorded sha256 (``66b2391a...``,
+``cdef872b...``, ``d1637149...``, ``7369b5a1...``), the record check passed in
+each run, and ``signoff.csv`` did not change. The own checks gave the record
+run's results (idle ratio 8.83%, 8.86%, 12.92% and 8.99%; SLVT 7.5%, 7.5%, 5.2%
+and 12.6%; slices none moved; scan shift and four-state runs pass), and all 20
+views were read back.
+
+Release 1.5: the record run
+---------------------------
+
+Release 1.5 lays out the two-lane block, the one-lane derivative and the
+grade again with the stream-port fixes (``stream_ports.rst``). ``make
+signoff`` now builds release 1.1's layout and release 1.2's ECO as the
+reference and judges the three delivered configurations; releases 1.1 and
+1.2 are judged at commit e16af7c, whose release run is above.
+
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit cc798c4
+beside the locked files, into an empty build folder, built the two reference
+layouts and the three delivered ones, ran the project's own checks on each,
+wrote and read back all three sets of views (15 views) and ran the three
+whole sign-off runs. It took 156 minutes and passed all three::
+
+    SIGNOFF PASS windermere-two-lane: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS windermere_one_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS windermere_1600: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The routed DEFs::
+
+    66b2391a272000c7e9ba0f2095a61256b7f0ffd00245b67ea8b87b51e2954e1e  build/flow/final.def
+    cdef872b459c68d540abd3a31e80a5950ef9728bc31ccd68ce94bfce9a516e7c  build/saturation/layout/saturation.def
+    e35116bbf58ad77b7c8feb44d07879fd37dacc36fa54fd08beb9828ec924f97e  build/two_lane/flow/final.def
+    a58f62f0a70f2603eade3a798f1df3efeac458052427b101b6dd4dd1c152f1f1  build/one_lane/flow/final.def
+    e78da64b6c8ffd08cc1a7dd39d7a99ead6fe4743add19e0ddb02ce998ce71152  build/grade/flow/final.def
+
+The two references have their recorded sha256, and the three delivered DEFs
+are those of runs 36, 33 and 35 in the working checkout. The run wrote the
+two-lane block's rows of ``signoff.csv`` and renewed the derivative's and the
+grade's. Before it, whole runs of runs 33 and 35 in the working checkout had
+passed every item but ``record``, whose ``excepted_endpoints`` had grown from
+1,624 to 1,642 with the core reset's new paths to the stream ports. The own
+checks passed on each (idle ratio 8.60%, 12.85% and 8.98%; SLVT 7.5%, 5.4% and
+13.5%; slices none moved; scan shift and four-state runs; the pins of each
+against its table), and the figures of the README's table are this run's.
+The release run of release 1.5 has not been made.
+

@@ -122,3 +122,16 @@ stayed as in runs 34 and 32, though in run 36 bank 3's D path (from the
 reader's ``read_pointer_q[0]``) went from +22.2 to +4.5 ps and ties the
 keystone tree path as the worst. The one-lane block and release 1.1's layout have
 no register near the limit, so the step leaves their DEFs unchanged.
+
+CI
+--
+
+CI gained a fourth list for the two-lane block of release 1.5 and, in the
+one-lane list, the pin table check with its failing case. A fresh clone of
+commit acd65d7 with an empty HOME ran 84 steps in 33.4 minutes beside the
+record run: 83 passed, and ``one-lane-equivalence-bad`` failed. Its changed
+gate, the first XOR2 that feeds a register, left the equivalence search of
+run 33's netlist without an answer after 663 s (exit 2 where 1 is expected).
+That case now changes the netlist's first XOR2, as the grade's does, which
+the search found in 61 s (commit d8659f5). The register-fed case stays unrun.
+
