@@ -19,9 +19,9 @@ release commit  configuration           layout setup    hold     SLVT  cell area
 1.2     8ea4391 ``windermere-eco``      run 20 +16.4 ps +9.0 ps  7.5%  12,254 um2 65.292 mW 8.86%
 1.3     d28f13f ``windermere_one_lane`` run 21 +18.5 ps +10.0 ps 5.2%  8,869 um2  42.611 mW 12.92%
 1.4     e16af7c ``windermere_1600``     run 31 +12.1 ps +8.0 ps  12.6% 12,575 um2 78.319 mW 8.99%
-1.5     REL15   ``windermere-two-lane`` run 36 +14.6 ps +10.1 ps 7.5%  12,229 um2 65.553 mW 8.60%
-1.5     REL15   ``windermere_one_lane`` run 33 +7.9 ps  +7.3 ps  5.4%  8,809 um2  42.544 mW 12.85%
-1.5     REL15   ``windermere_1600``     run 35 +12.6 ps +7.3 ps  13.5% 12,463 um2 77.283 mW 8.98%
+1.5     82fc554 ``windermere-two-lane`` run 36 +14.6 ps +10.1 ps 7.5%  12,229 um2 65.553 mW 8.60%
+1.5     82fc554 ``windermere_one_lane`` run 33 +7.9 ps  +7.3 ps  5.4%  8,809 um2  42.544 mW 12.85%
+1.5     82fc554 ``windermere_1600``     run 35 +12.6 ps +7.3 ps  13.5% 12,463 um2 77.283 mW 8.98%
 ======= ======= ======================= ====== ======== ======== ===== ========== ========= ==========
 
 Releases 1.0 to 1.2 are layouts of the two-lane block ``windermere``, and
