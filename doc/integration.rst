@@ -493,23 +493,23 @@ the same.
 What differs
 ~~~~~~~~~~~~
 
-=========================================  =======================  =======================
-figure                                     grade (run 31)           two-lane (release 1.2)
-=========================================  =======================  =======================
-``clk`` period                             625 ps                   709 ps
-mean clk register arrival, SS / FF         334.7 / 199.6 ps         337.3 / 203.6 ps (run 19)
-mean hclk register arrival, SS / FF        112.2 / 63.9 ps          112.1 / 63.6 ps (run 19)
-port skew at clk port registers, SS        15.2 ps (at most 31.25)  29.5 ps (at most 35.5)
-clock slew at TT                           32.6 ps                  37.1 ps
-power on the full-load window at TT        167.4 mW (89.9 in SRAMs) 148.5 mW (83.9 in SRAMs)
-idle ratio (own check)                     8.99%                    8.86%
-standard cells, full load / idle, TT       78.319 / 7.040 mW        65.292 / 5.786 mW
-static IR drop, worse rail                 2.18% (15.3 mV)          1.67%
-spectral latency                           6 cycles, 3.75 ns        6 cycles, 4.25 ns
-keystone latency (bench)                   9 cycles, 5.63 ns        8 cycles, 5.67 ns
-512-sample chirp, each pass                256 cycles, 160.0 ns     256 cycles, 181.5 ns
-SLVT share, leakage at TT and SS           12.6%, 0.162, 1.177 mW   7.5%, 0.091, 0.746 mW
-=========================================  =======================  =======================
+=========================================  ==========================  ==========================
+figure                                     grade (run 31)              two-lane (release 1.2)
+=========================================  ==========================  ==========================
+``clk`` period                             625 ps                      709 ps
+mean clk register arrival, SS / FF         334.7 / 199.6 ps            337.3 / 203.6 ps (run 19)
+mean hclk register arrival, SS / FF        112.2 / 63.9 ps             112.1 / 63.6 ps (run 19)
+port skew at clk port registers, SS        15.2 ps (at most 31.25)     29.5 ps (at most 35.5)
+clock slew at TT                           32.6 ps                     37.1 ps
+power on the full-load window at TT        167.4 mW (89.9 in SRAMs)    148.5 mW (83.9 in SRAMs)
+idle ratio (own check)                     8.99%                       8.86%
+standard cells, full load / idle, TT       78.319 / 7.040 mW           65.292 / 5.786 mW
+static IR drop, worse rail                 2.18% (15.3 mV)             1.67%
+spectral latency                           6 cycles, 3.75 ns           6 cycles, 4.25 ns
+keystone latency (bench)                   9 cycles, 5.63 ns           8 cycles, 5.67 ns
+512-sample chirp, each pass                256 cycles, 160.0 ns        256 cycles, 181.5 ns
+SLVT share, leakage at TT and SS           12.6%, 0.162, 1.177 mW      7.5%, 0.091, 0.746 mW
+=========================================  ==========================  ==========================
 
 The two-lane figures are release 1.2's (run 20) unless marked run 19. The
 power figures are sign-off's estimates with the SRAMs at the specification's
@@ -551,17 +551,17 @@ Views
 
 Each view is built by make from the committed files, into ``build/grade``:
 
-==============================  ==================================  =========================================
-file                            make target                         contents
-==============================  ==================================  =========================================
-``flow/final.gds``              ``make grade-gds``                  layout with cell and SRAM layouts merged
-``views/windermere.lef``        ``make grade-views``                abstract
-``views/windermere_SS.lib``     ``make grade-views``                timing model at SS (own session)
-``views/windermere_FF.lib``     ``make grade-views``                timing model at FF (own session)
-``views/final.v``               ``make grade-views``                post-route netlist
-``views/windermere.spef``       ``make grade-views``                extracted wires
-``views/windermere_1600_*.sdc`` ``make grade-views``                functional and shift constraints at 625 ps
-==============================  ==================================  =========================================
+================================  ==================================  =========================================
+file                              make target                         contents
+================================  ==================================  =========================================
+``flow/final.gds``                ``make grade-gds``                  layout with cell and SRAM layouts merged
+``views/windermere.lef``          ``make grade-views``                abstract
+``views/windermere_SS.lib``       ``make grade-views``                timing model at SS (own session)
+``views/windermere_FF.lib``       ``make grade-views``                timing model at FF (own session)
+``views/final.v``                 ``make grade-views``                post-route netlist
+``views/windermere.spef``         ``make grade-views``                extracted wires
+``views/windermere_1600_*.sdc``   ``make grade-views``                functional and shift constraints at 625 ps
+================================  ==================================  =========================================
 
 ``make grade-views-check`` reads them back against run 31's sign-off report:
 the LEF (SIZE 164.646 x 244.89, 381 signal pins), the GDS (the same sha256 as

@@ -82,16 +82,16 @@ release 1.3). The two-lane block is a new configuration,
 release 1.2's ECO are still built, as the reference that its sign-off holds
 the outline, ports, pins and pin order to. The flow's timing at SS:
 
-======================  ======  ======  ======  =====================================
-stage                   run 32  run 33  run 34  worst endpoint (run 32)
-                        2 lanes 1 lane  grade
-======================  ======  ======  ======  =====================================
-placement, repaired     +17.9   +21.3   +14.4   CORDIC ``y_q[7][7]``
-tree, repaired          +15.7   +12.3   -37.1   CORDIC ``y_q[3][6]``
-global and detailed     -64.5   +4.5    -18.3   keystone tree ``tree_k3_q[49]``
-post-route repair       +4.5    +4.6    +6.3    keystone tree ``tree_k3_q[302]``
-hold at FF              +10.4   +8.6    +7.5
-======================  ======  ======  ======  =====================================
+======================  =======  =======  =======  =====================================
+stage                   run 32   run 33   run 34   worst endpoint (run 32)
+                        2 lanes  1 lane   grade
+======================  =======  =======  =======  =====================================
+placement, repaired     +17.9    +21.3    +14.4    CORDIC ``y_q[7][7]``
+tree, repaired          +15.7    +12.3    -37.1    CORDIC ``y_q[3][6]``
+global and detailed     -64.5    +4.5     -18.3    keystone tree ``tree_k3_q[49]``
+post-route repair       +4.5     +4.6     +6.3     keystone tree ``tree_k3_q[302]``
+hold at FF              +10.4    +8.6     +7.5
+======================  =======  =======  =======  =====================================
 
 The SLVT share is 7.5%, 5.4% and 13.5%, and the router left no violation.
 
