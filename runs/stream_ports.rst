@@ -134,4 +134,6 @@ gate, the first XOR2 that feeds a register, left the equivalence search of
 run 33's netlist without an answer after 663 s (exit 2 where 1 is expected).
 That case now changes the netlist's first XOR2, as the grade's does, which
 the search found in 61 s (commit d8659f5). The register-fed case stays unrun.
+A fresh clone of commit 29976df with an empty HOME then passed CI in 27.5
+minutes (84 steps, 0 failed) on an otherwise idle machine.
 

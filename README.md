@@ -148,9 +148,10 @@ two flops that trade chains, a routed log with a setup miss and a changed gate, 
 a pin table without `ks_in_tdata[5]`. Sign-off's own checks get none. The summary line names any
 failed step. `.ci/run` installs the Debian packages it calls when they are missing, and stops
 with a message when the sign-off command or a tool of tools/README.rst is absent. A fresh clone of
-commit acd65d7 with an empty HOME ran the 84 steps in 33.4 minutes beside the record run of
-release 1.5: 83 passed, and `one-lane-equivalence-bad` failed because the equivalence search gave
-no answer on its changed gate. That case now changes another gate (commit d8659f5, see
+commit 29976df with an empty HOME passed it in 27.5 minutes (84 steps, 0 failed: 38 for the
+reference layouts, 12 for the two-lane block, 18 one-lane and 16 grade) on an otherwise idle
+machine. The run before it, on commit acd65d7, failed `one-lane-equivalence-bad`, whose changed
+gate the equivalence search left undecided; that case now changes another gate (see
 [runs/stream_ports.rst](runs/stream_ports.rst)).
 
 `make signoff` builds release 1.1's layout and release 1.2's ECO on it from a clean checkout, as
