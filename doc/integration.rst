@@ -596,7 +596,9 @@ What changes at the ports:
   that arc's delay after ``rst_n`` falls, and an edge closer to the fall may
   still see the value before it.
 - ``spec_in_tready`` is low for one cycle whenever a commit reaches the
-  spectral pass, so a commit costs the input port one cycle at most.
+  spectral pass, so a commit costs the input port at most one cycle more,
+  besides the regeneration of parked phasors that *Windermere-RVP
+  specification*, section Sets and frames, describes.
 - The worst clock-to-output of the four handshake outputs at SS, from the
   clk pin at the smallest load and slew of each table, rose on run 36 against
   release 1.2 (run 20) as follows, against the stream budget of 280 ps outside
