@@ -536,5 +536,59 @@ passed every item but ``record``, whose ``excepted_endpoints`` had grown from
 checks passed on each (idle ratio 8.60%, 12.85% and 8.98%; SLVT 7.5%, 5.4% and
 13.5%; slices none moved; scan shift and four-state runs; the pins of each
 against its table), and the figures of the README's table are this run's.
-The release run of release 1.5 has not been made.
+The release run is below.
+
+Release 1.5: the release run
+----------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit 82fc554
+beside the locked files, into an empty build folder, built the two reference
+layouts and the three delivered ones, ran the project's own checks on each,
+wrote and read back all three sets of views (15 views) and ran the three
+whole sign-off runs with the release bars. It took 125 minutes (2:05:03 wall
+clock, the machine otherwise idle), ended with exit 0 and passed all three::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 197 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 399 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS windermere-two-lane: 31 passed; not applicable: antenna, rebuilt, levels
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 307 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS windermere_one_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 212 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 339 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS windermere_1600: 31 passed; not applicable: antenna, rebuilt, levels
+
+All five routed DEFs have the sha256 of the record run (``66b2391a...`` and
+``cdef872b...`` the references, ``e35116bb...`` two lanes, ``a58f62f0...``
+one lane, ``e78da64b...`` the grade), the record check passed in each run, and
+the clone's ``git status`` was clean after it (``signoff.csv`` unchanged).
+Sign-off's figures equal the record run's:
+
+======================= ===================== ==================== ===============
+figure                  windermere-two-lane   windermere_one_lane  windermere_1600
+======================= ===================== ==================== ===============
+setup at SS             +14.6 ps              +7.9 ps              +12.6 ps
+hold at FF              +10.1 ps              +7.3 ps              +7.3 ps
+power, full load at TT  148.7 mW              116.0 mW             166.4 mW
+IR drop, worse rail     2.13%                 1.43%                2.36%
+port skew (clk, SS)     34.0 ps               33.6 ps              28.4 ps
+die area                40,320.2 um2          34,042.8 um2         40,320.2 um2
+mutants, main bench     96.7%, 95.0%          96.7%, 95.0%         96.7%, 95.0%
+======================= ===================== ==================== ===============
+
+At a release the second bench does not count: the main bench alone caught 29
+of 30 and 19 of 20 mutants in each configuration (bars 85% and 70%); the
+survivor of each draw is a window bank's gate enable held at 1, which only
+the second bench sees. The own checks gave the record run's results (idle
+ratio 8.60%, 12.85% and 8.98%; SLVT 7.5%, 5.4% and 13.5%; slices 3,412 in 94,
+2,218 in 55 and 3,412 in 94, none moved; scan shift SCAN PASS and four-state
+BENCH PASS on each), and the read-back passed all five views of each set.
 

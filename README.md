@@ -58,15 +58,17 @@ over the west columns.
 
 The figures come from the record run of release 1.5 on a clean checkout of commit cc798c4
 (SIGNOFF PASS for all three, see [runs/release.rst](runs/release.rst)), whose routed DEFs are
-those built in the working checkout. Unmarked figures are sign-off's, and the estimates take the
+those built in the working checkout; its release run on a clean checkout of 82fc554 rebuilt the
+same DEFs and gave the same figures. Unmarked figures are sign-off's, and the estimates take the
 SRAM power from the specification. The blocks are flat, so sign-off's timing is their whole
 timing.
 
 ## Status
 
 Nothing fails sign-off in any delivered configuration. Release 1.5 passed the whole sign-off, the
-project's own checks and the hand-off views with their read-back in its record run. Its release
-run with the release bars has not been made. Release 1.4's release run passed all four of its
+project's own checks and the hand-off views with their read-back in its record run, and again in
+its release run with the release bars on a clean checkout of commit 82fc554 (SIGNOFF PASS for all
+three, the same routed DEFs and figures). Release 1.4's release run passed all four of its
 configurations. Open:
 
 - The stream-port checks do not start from a random state at power-up with traffic, and do not
